@@ -1,0 +1,162 @@
+Malchin-LDS design review
+=========================
+
+The table is the result of reviewing the plan against the requirements, and
+every later change to the architecture gets a row of its own. Bench runs are
+named by their plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - DR-1
+     - A return instruction with lanes 0 to 7 LOAD and the rest NOP or out of
+       range writes only those lanes, so lanes 8 to 15 keep the entry's old data,
+       and an instruction with no in-range lane never commits and blocks its
+       queue.
+     - high
+     - The first pass writes the whole entry with zeros where it serves no lane,
+       an instruction with no active lane takes one empty pass, and STORE lanes
+       return 0.
+     - ``+test=basic``
+   * - DR-2
+     - The configuration update is a toggle, so a ring reset after an odd number
+       of updates loads the defaults while after an even number it goes unseen,
+       and ``bist_run`` carried with the held words can survive a reset.
+     - high
+     - ``bist_run`` crosses as its own level and starts BIST only on a rise seen
+       outside core reset. Both resets re-arm the update detector, the core
+       reloads at the end of core reset and follows the defaults after ring
+       reset.
+     - ``+test=resets``
+   * - DR-3
+     - A watermark of 100 lets the 65th reservation overwrite the oldest entry,
+       and a watermark of 0 stops every return instruction and hangs the link.
+     - high
+     - The watermark register has 7 bits and the core uses it clamped to 1 to
+       64.
+     - ``+test=watermark``
+   * - DR-4
+     - With queue A full, no pops and a 65th return instruction waiting, BIST
+       entry waits for a drain that never comes.
+     - medium
+     - BIST entry discards instructions not yet started, lets the started one
+       finish and empties both queues.
+     - ``+test=bist``
+   * - DR-5
+     - The kit's bank macro model ORs each write into the old word, so a store of
+       0 over ones leaves ones and March C- fails on every bank.
+     - high
+     - Own models of both macros with a plain write, X on read data while not
+       enabled and the old word on a read during a write.
+     - ``+test=basic``, ``+test=bist``, and BIST on the final netlists
+   * - DR-6
+     - Back-to-back atomic instructions on banks 0 to 15 run at one every two
+       cycles, so the peak of 16 atomics a cycle and the latency figure depend on
+       how conflict-free is defined.
+     - medium
+     - Conflict-free excludes banks made busy by the previous instruction's
+       atomics. The peak atomic stream alternates halves of the banks.
+     - ``+test=workload``
+   * - DR-7
+     - Writing one queue and popping both every cycle drains the other queue in
+       64 cycles, after which pops underflow and the power window is undefined.
+     - medium
+     - Prefill both queues, stream to A and B in turn, and end the window of
+       about 120 cycles before either empties, with the underflow flags clear.
+     - ``+test=workload`` and the power run on its window
+   * - DR-8
+     - An atomic in an instruction's last pass computes its write after the lane
+       registers may already hold the next instruction's operands.
+     - medium
+     - The write takes row, opcode and operands from per-bank registers loaded
+       with the read.
+     - ``+test=conflict`` and the pipeline model
+   * - DR-9
+     - At the spine's centre cut about 2,400 tracks of demand meet about 2,100
+       of supply in a 50 um spine.
+     - high
+     - Spine 80 um tall, returns merged per side before the centre. The queue
+       macros' arrangement is replaced under DR-15.
+     - top global route without overflow, congestion at the centre cut in the
+       run record
+   * - DR-10
+     - With each rail's bumps 71 um apart at about 2 W/mm2, the top alone drops
+       about 3%, far above the 1.0% first planned for it.
+     - high
+     - Limit shared as 1.8% top and 0.6% partition at workload power, wide M8
+       and M9 straps under every bump, each bump fed as a 16 um pad.
+     - IR at both levels and the IR sum script
+   * - DR-11
+     - The first IR limits of 2.4% top and 1.6% partition add to 5% at 1.25
+       times peak power, because the two runs meet at the partition pins.
+     - medium
+     - Limits of 1.8% and 0.6%, which add to 2.4%, or 3.0% at 1.25 times.
+     - IR sum script
+   * - DR-12
+     - The locked cell ceilings let synthesis reach three times an estimate
+       before the size check fails.
+     - medium
+     - None. The ceiling is twice the estimate because synthesis settings alone
+       move the count by half, and utilization and die area bound the size.
+     - cell counts at first synthesis of each level with ``LDS_ATOMIC_UNITS``
+   * - DR-13
+     - Hold repair at the bank macros' write data puts about 100 ps on the
+       single-cycle atomic path at the slow corner.
+     - medium
+     - Atomic logic budgeted at 575 ps, hold delay on the flop-fed legs of the
+       write mux, macro clock pins placed to ease hold.
+     - routed timing of the atomic path, hold cell count at macro inputs
+   * - DR-14
+     - With priority mode 1 in the ring and a core reset, 16 STOREs to address 0
+       are granted before the configuration reload, so mode 0 applies and the
+       word holds 15 instead of 0. A retained watermark of 1 can be overrun the
+       same way.
+     - high
+     - After core reset no instruction starts until the working configuration
+       has been reloaded. The input buffer may accept meanwhile.
+     - ``+test=resets`` and the pipeline model
+   * - DR-15
+     - Queue macros turned R90 cannot be built in a FinFET process with a fixed
+       gate direction.
+     - high
+     - The 16 queue macros stand upright (R0 or MX) in one row at the spine
+       centre, spread one to each sixteenth of the die width. The centre cut is
+       recomputed at 67% use.
+     - floorplan check of macro orientation, top global route at the centre cut
+   * - DR-16
+     - When a whole partition M6 strap is a supply pin, the drop along it is
+       counted in neither IR run.
+     - medium
+     - Partition supply pins are short M6 shapes where the top's via stacks
+       land, the rest of each strap stays partition grid, and the partition run
+       is fed only at those shapes.
+     - partition IR run and the IR sum script
+   * - DR-17
+     - With watermarks of 1, LOAD to A, LOAD to A, LOAD to B and a consumer that
+       pops A and B together, the second LOAD to A blocks the LOAD to B and the
+       engine hangs.
+     - high
+     - The sequencer usage rule of Malchin-LDS interface limits the unpopped
+       entries sent for one queue ahead of a needed entry of the other to that
+       queue's watermark.
+     - ``+test=queues`` with a paired-pop consumer, and the message model's
+       deadlock check
+   * - DR-18
+     - March C- writes full words, so a queue macro's write mask is never tested.
+     - medium
+     - The queue engine adds four masked write and read steps with a pattern and
+       its complement.
+     - ``+test=bist_fault`` with a mask bit stuck enabled
+   * - DR-19
+     - A ring update that writes 0 into an underflow position erases a flag that
+       was never read.
+     - medium
+     - An update clears an underflow flag only where its chain bit is 1, and a
+       new underflow at the same edge wins.
+     - ``+test=ring``

@@ -1,0 +1,200 @@
+Malchin-LDS integration notes
+=============================
+
+Malchin-LDS is handed over as one hard macro, ``lds_top``, which contains four
+hardened copies of ``lds_partition`` and 16 queue macros. It is placed once in
+each compute engine, with its request, pop and operand ports on the south edge
+facing the sequencer and the ALU slots, and its ring and scan ports on the west
+edge. Its behaviour at the ports is fixed in Malchin-LDS interface, and its
+floorplan and budgets in Malchin-LDS plan.
+
+Hand-off views
+--------------
+
+Every view is built by ``make`` from a clean checkout, for the top and for the
+partition, whose views the top's own views already contain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Content
+   * - GDS
+     - the full layout, partitions and macros merged
+   * - LEF
+     - abstract with signal pins, obstructions and the M9 supply straps as pins
+   * - Liberty
+     - one timing model for each sign-off corner, slow (SS, 0.63 V, 100 C) and
+       fast, each written in a session with that corner alone
+   * - netlist
+     - the final Verilog netlist with scan chains, without physical-only cells
+   * - SPEF
+     - extracted parasitics for each corner
+   * - SDC
+     - one file for each mode, ``func``, ``shift`` and ``bist``
+
+The Liberty models of the SRAM macros exist for the typical corner only, so every
+arc through a macro in the other corners is the typical arc with a 10% derate and
+is an estimate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Port
+     - Requirement
+   * - ``core_clk``
+     - 1.0 GHz in functional and BIST operation, 100 MHz in scan shift. Enters
+       at the south end of the centre channel. Setup uncertainty 30 ps and hold
+       8 ps are already in the sign-off.
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``core_clk``, on the west edge.
+   * - ``core_rst_n``
+     - asynchronous, active low, held for at least 8 core cycles with
+       ``core_clk`` running. Enters beside ``core_clk``.
+   * - ``ring_rst_n``
+     - asynchronous, active low, held for at least 8 ring cycles with
+       ``ring_clk`` running.
+
+Both resets must be applied at power-on, in either order. Either may be applied
+alone later, and what each does to traffic is given in Malchin-LDS interface,
+section Resets. The synchronizers are inside the macro, so the chip needs no
+reset synchronizer of its own.
+
+Port timing
+-----------
+
+The budgets below are the chip's side of each port. Every port is timed with a
+BUFx2_ASAP7_75t_R driver and a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 20 48
+
+   * - Ports
+     - Budget
+     - Meaning
+   * - ``req_*`` inputs
+     - 450 ps
+     - latest arrival after the ``core_clk`` edge
+   * - ``req_ready``
+     - 500 ps
+     - time the sequencer needs before the next edge
+   * - ``pop_a``, ``pop_b``
+     - 400 ps
+     - latest arrival after the edge
+   * - ``opa_*``, ``opb_*``
+     - 500 ps
+     - time the ALU slots need before the next edge
+   * - ``ring_*``
+     - 5 ns
+     - both ways, against ``ring_clk``
+   * - every port in scan shift
+     - 5 ns
+     - both ways, against the 100 MHz shift clock
+
+Every output comes from a register, and every input goes into a register or,
+for the pops, into the queue macros' read ports with no register between.
+
+Sequencer and consumer
+----------------------
+
+The sequencer must keep to the usage rule in Malchin-LDS interface, section
+Sequencer usage rule. A sequencer that ignores it can hang the engine when one
+queue is at its watermark and the consumer waits for an entry of the other. The
+ALU slots may pop at any time. A pop of an empty queue is harmless but sets a
+sticky flag that the ring reports.
+
+Ring programming
+----------------
+
+The ring is programmed from ``ring_clk`` with four inputs and read through
+``ring_sdo``. The chain layout and the meaning of every field are in Malchin-LDS
+interface, section Register ring. A configuration write is:
+
+#. shift the 36 bits of the top segment in, bit 35 first, with the underflow
+   positions at 0 unless a flag is to be cleared;
+#. pulse ``ring_update`` for one ring cycle;
+#. wait at least 5 core cycles before relying on the new priority mode or
+   watermarks.
+
+A read is a ``ring_capture`` followed by 71 shifts, with ``ring_sdo`` sampled
+before the first shift and after each one. Status is read back correctly by a
+capture more than four ring cycles after it changed. Writing the top segment
+also shifts its old contents into the partition segments, which hold status only
+and are not disturbed by it.
+
+BIST procedure
+--------------
+
+#. Set ``bist_run`` by a configuration write, keeping the other control fields.
+   The engine stops taking requests, discards what has not started, and empties
+   both queues.
+#. Capture and read the ring until BIST done is 1, about 3,000 core cycles later.
+#. Read the fail bits, one for each of the 16 queue macros in the top segment and
+   one for each bank in each partition segment.
+#. Clear ``bist_run`` by a configuration write. The engine returns to functional
+   operation with empty queues, and the LDS contents are undefined.
+
+A run can be abandoned at any time by clearing ``bist_run``. A core or ring reset
+also abandons it.
+
+Scan
+----
+
+Every flop is a scan flop, and the chains never mix clock domains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - ``scan_in`` and ``scan_out`` bits
+     - Chains
+     - Clock
+   * - [19:0]
+     - top core
+     - ``core_clk``
+   * - [20]
+     - top ring
+     - ``ring_clk``
+   * - [21+10p+8:21+10p]
+     - partition p core
+     - ``core_clk``
+   * - [21+10p+9]
+     - partition p ring
+     - ``ring_clk``
+
+The 61 chains are each under 400 flops long. ``scan_en`` is high only in shift,
+with both clocks at 100 MHz, and also enables every clock gate through its test
+input. Chain lengths and order come with the netlist.
+
+Power
+-----
+
+The macro has one supply, VDD, and one ground, VSS, at 0.7 V nominal. It expects
+bumps on a 50 um grid over its whole area, VDD and VSS alternating like a
+checkerboard, with the first bump 25 um in from the south-west corner. Each bump
+lands on a 16 um pad on the M9 strap of its own rail. M8 and M9 belong to the
+macro's grid and carry no signals.
+
+The static IR drop is signed off at 1.25 times the peak workload power, at most
+3% per rail from the bumps to the cells, and the split between top and
+partitions is in Malchin-LDS plan, section Power. The chip's package and bump
+resistance are outside that figure.
+
+What is estimated
+-----------------
+
+- Macro power (0.9 mW for each bank macro, 0.8 mW for each queue macro), which
+  feeds the power and IR figures.
+- Every timing arc through an SRAM macro, from typical-only models with a 10%
+  derate, including the single-cycle atomic path.
+- The cell counts and areas in Malchin-LDS plan until the first synthesis
+  replaces them.
+
+Measured figures are in the run table, and the README states whether the design
+is signed off.
