@@ -1,0 +1,14 @@
+source flow/partition/settings.tcl
+source flow/partition/open.tcl
+open_stage $build_dir/3_1_global_place.odb func 1
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+
+write_db $build_dir/3_place.odb

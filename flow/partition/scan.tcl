@@ -1,0 +1,10 @@
+source flow/partition/settings.tcl
+source flow/common/scan_swap.tcl
+set_thread_count $threads
+read_db $build_dir/2_2_pdn.odb
+
+# SCAN FLOPS
+puts "swapped [swap_scan_flops $scan_enable_port] flops for scan flops"
+global_connect
+
+write_db $build_dir/2_3_scan.odb

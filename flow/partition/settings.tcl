@@ -1,0 +1,63 @@
+# LIBRARIES
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach flavor {R L SL} {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    set vt [dict get {R RVT L LVT SL SLVT} $flavor]
+    foreach group {AO INVBUF OA SIMPLE} {
+        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    }
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_master fakeram7_256x32
+set macro_lef $platform_dir/lef/$macro_master.lef
+set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
+
+set design lds_partition
+set build_dir build/partition
+set constraints_dir constraints
+set threads 6
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# FLOORPLAN
+set core_width 170.1
+set core_height 84.24 ;# eight rows a step, which puts the flush macros' M4 pins on M4 tracks
+set core_margin 1.08
+set site asap7sc7p5t
+set macro_halo 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set signal_pin_layers {M3 M5}
+set pin_depth 0.5
+
+# One M6 track in three is left undefined for the top's buses
+set m6_track_pitch 0.064
+
+# POWER GRID
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch 5.4
+set m6_strap_width 0.032
+set m6_strap_pitch 1.536
+set supply_pin_pitch 12.5
+set supply_pin_length 0.8
+
+# SCAN
+set scan_enable_port scan_en
+set scan_chains {
+    core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}
+             {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}
+    ring_clk {scan_in[9]} {scan_out[9]}
+}
+
+# PLACEMENT
+set place_density 0.55
+set setup_margin 20
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M6
+set min_clock_layer M4

@@ -1,0 +1,173 @@
+source flow/common/scan_stitch.tcl
+source $::env(CHECK_TARGETS)
+read_db $::env(CHECK_DB)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set failures 0
+
+proc report {name passed detail} {
+    puts [format "%-4s %-18s %s" [expr {$passed ? "PASS" : "FAIL"}] $name $detail]
+    if {!$passed} { incr ::failures }
+}
+
+proc microns {value} { return [format %.2f [expr {double($value) / $::dbu}]] }
+
+# UTILIZATION
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master isBlock]} { lappend macros $inst }
+}
+set core_area [expr {double([$core dx]) * [$core dy]}]
+set utilization [expr {100.0 * $cell_area / $core_area}]
+lassign $target(utilization) goal tolerance
+report utilization [expr {abs($utilization - $goal) <= $tolerance}] \
+    [format "%.1f%% of %.0f um2 (goal %s +- %s)" $utilization [expr {$core_area / $dbu / $dbu}] $goal $tolerance]
+
+# OUTLINE
+set aspect [expr {double([$core dx]) / [$core dy]}]
+lassign $target(aspect) goal tolerance
+report outline [expr {abs($aspect - $goal) <= $tolerance}] \
+    [format "core %s x %s um, aspect %.2f (goal %s +- %s), die %s x %s um" [microns [$core dx]] [microns [$core dy]] \
+        $aspect $goal $tolerance [microns [$die dx]] [microns [$die dy]]]
+
+# MACROS
+set found [lmap inst $macros { if {[[$inst getMaster] getName] eq $target(macro_master)} { set inst } else continue }]
+report macro_count [expr {[llength $found] == $target(macro_count) && [llength $found] == [llength $macros]}] \
+    "[llength $found] $target(macro_master) of [llength $macros] macros (goal $target(macro_count))"
+
+set halo [expr {round($target(macro_halo) * $dbu)}]
+foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    set orient [$inst getOrient]
+    report orientation [expr {$orient in $target(orientations)}] "$name $orient"
+
+    set inside [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}]
+    set flush [dict get [dict create north [expr {[$box yMax] == [$core yMax]}] south [expr {[$box yMin] == [$core yMin]}] \
+        none 1] $target(macro_edge)]
+    report macro_place [expr {$inside && $flush && [$inst isFixed]}] \
+        "$name at [microns [$box xMin]] [microns [$box yMin]], [$inst getPlacementStatus], flush $target(macro_edge) $flush"
+
+    set intruders 0
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] isBlock]} continue
+        set other [$cell getBBox]
+        if {[$other xMax] > [$box xMin] - $halo && [$other xMin] < [$box xMax] + $halo &&
+            [$other yMax] > [$box yMin] - $halo && [$other yMin] < [$box yMax] + $halo} { incr intruders }
+    }
+    report macro_halo [expr {$intruders == 0}] "$name: $intruders cells within $target(macro_halo) um"
+}
+
+# PINS
+set edge [dict get [dict create south [list yMin [$die yMin]] north [list yMax [$die yMax]] \
+    west [list xMin [$die xMin]] east [list xMax [$die xMax]]] $target(pin_edge)]
+lassign $edge side position
+set misplaced {}
+set signal_pins 0
+foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    set pins [$bterm getBPins]
+    if {![llength $pins]} { lappend misplaced "[$bterm getName] unplaced"; continue }
+    foreach pin $pins {
+        foreach box [$pin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$supply} {
+                if {$layer ne $target(supply_pin_layer)} { lappend misplaced "[$bterm getName] on $layer" }
+            } elseif {[$box $side] != $position || $layer ni $target(pin_layers)} {
+                lappend misplaced "[$bterm getName] on $layer at [microns [$box xMin]] [microns [$box yMin]]"
+            }
+        }
+    }
+    if {!$supply} { incr signal_pins }
+}
+report pins [expr {[llength $misplaced] == 0}] \
+    "$signal_pins signal pins, [llength $misplaced] off the $target(pin_edge) edge or layers $target(pin_layers) [lrange $misplaced 0 4]"
+
+# SCAN CHAINS
+proc scan_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend loads $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend loads {*}[scan_loads $out] }
+        }
+    }
+    return $loads
+}
+
+proc scan_ports {net} {
+    set ports [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend ports {*}[scan_ports $out] }
+        }
+    }
+    return $ports
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] { if {[$inst findITerm SI] ne "NULL"} { incr scan_flops } }
+set chained 0
+set chains [dict create]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
+    set net [$bterm getNet]
+    set length 0
+    set clocks {}
+    set last ""
+    set end ""
+    while {$net ne "NULL" && $length <= $scan_flops} {
+        set loads [scan_loads $net]
+        if {[llength $loads] != 1} break
+        set last [lindex $loads 0]
+        lappend clocks [scan_clock_port [$last findITerm CLK]]
+        incr length
+        set net [[$last findITerm QN] getNet]
+        if {$net eq "NULL"} break
+        set end [lsearch -inline [scan_ports $net] scan_out*]
+        if {$end ne ""} break
+    }
+    set clocks [lsort -unique $clocks]
+    set first_stage 0
+    if {$last ne ""} {
+        set driver [[[$last findITerm D] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [[$driver getInst] findITerm SI] ne "NULL" &&
+            [scan_clock_port [[$driver getInst] findITerm CLK]] ne [lindex $clocks 0]} { set first_stage 1 }
+    }
+    set passed [expr {$end eq "scan_out\[$index\]" && [llength $clocks] == 1 && $length <= $target(chain_max) && !$first_stage}]
+    report scan_chain $passed "scan_in\[$index\] -> [expr {$end eq {} ? {no output} : $end}], $length flops on [join $clocks {, }], ends on a synchronizer $first_stage"
+    if {$passed} { dict incr chains [lindex $clocks 0]; incr chained $length }
+}
+foreach {clock count} $target(scan_chains) {
+    set have [expr {[dict exists $chains $clock] ? [dict get $chains $clock] : 0}]
+    report scan_count [expr {$have == $count}] "$have good chains on $clock (goal $count)"
+}
+report scan_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on good chains"
+
+# ROUTING LAYERS
+set settings [interp create]
+$settings eval [list set ::env(FLOW_HOME) $::env(FLOW_HOME)]
+$settings eval [list source $target(settings)]
+set top_layer [$settings eval set max_routing_layer]
+interp delete $settings
+set tech [ord::get_db_tech]
+set allowed [[$tech findLayer $target(max_routing_layer)] getRoutingLevel]
+set used [[$tech findLayer $top_layer] getRoutingLevel]
+report routing_layers [expr {$used <= $allowed}] "flow routes to $top_layer (goal up to $target(max_routing_layer))"
+
+puts [expr {$failures ? "FLOORPLAN CHECK FAIL ($failures)" : "FLOORPLAN CHECK PASS"}]
+exit [expr {$failures ? 1 : 0}]
