@@ -34,6 +34,7 @@ xcheck:
 # FLOW STAGES
 -include flow/partition.mk
 -include flow/top.mk
+-include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
 check ci:
