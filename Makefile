@@ -19,7 +19,7 @@ help:
 
 # PROTOCOL MODELS
 model:
-	model/run.sh $(BUILD)/model
+	MODEL_BUILD=$(BUILD)/model model/run.sh
 
 # FUNCTION
 bench:

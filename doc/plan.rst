@@ -707,6 +707,32 @@ rows and queues of two entries. They check one writer per bank per cycle, queue
 data against in-order execution, commit and pop order, and deadlock with and
 without the sequencer usage rule.
 
+Each rule below was switched off in turn, and each time a model found a
+counterexample. Those counterexamples are kept as testbench cases in
+``tests/cases/model_*.txt``.
+
+- An atomic granted on a bank makes that bank busy in the next cycle only, and no
+  bypass is needed.
+- A cycle in which the held instruction gets no grant is a stall, not a pass, and
+  writes no queue entry.
+- The atomic write takes its row, opcode and operands from the per-bank registers.
+- The watermark is clamped to 1 to 64 before the start test.
+- After a core reset no instruction starts until the working configuration has
+  been reloaded.
+- BIST entry discards every instruction not yet started, including one held by its
+  watermark.
+- A consumer that pops A and B together hangs the engine unless the return
+  instructions of one queue stay within that queue's watermark of the other's.
+  The hang also occurs when a plain instruction behind the held one fills the
+  input buffer.
+
+An entry popped at one edge may be reserved again at the next, because the first
+pass writes it at least six edges later. To stay under five minutes a model, the
+models leave out ring updates in mid-traffic, ring reset, pop underflow and the
+shared atomic unit. The pipeline model also runs only two instructions and has no
+LOAD or priority mode 1. Words are two bits wide, and the arithmetic of the
+opcodes is checked only in the reference model (``model/lds_ref.py``).
+
 The self-checking testbench is written from Malchin-LDS interface by someone
 other than the RTL's authors, with its own reference model. It has ten runs:
 

@@ -63,6 +63,11 @@ load_ff = 10.0
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.v"]
 
+# Queue macros of the surrounding top level, simulated in the bench
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
