@@ -1,0 +1,101 @@
+# CLOCKS
+set core_period 1000
+set ring_period 10000
+
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# MODE
+# Scan enable is low in functional operation, so the scan inputs of the flops and the clock gates' test enables are off.
+set_case_analysis 0 [get_ports scan_en]
+# The BIST state register is clear in functional operation, so the queue macros take the functional write and read
+# legs of their input muxes. Its flop holds the inverse on QN.
+set_case_analysis 1 [get_pins u_bist_control.bist_run*/QN]
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The queue macros have a typical view only, so they carry twice the derate of the cells, and their setup and hold
+# checks grow by the same share.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_64x64]
+
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# REQUEST LINK
+set request_inputs [get_ports {req_valid req_queue req_return req_addr[*] req_op[*] req_data0[*] req_data1[*]}]
+set_input_delay {*}$core_outside -max 450 $request_inputs
+set_input_delay {*}$core_outside -min 0 $request_inputs
+
+set_output_delay {*}$core_outside -max 500 [get_ports req_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports req_ready]
+
+# POPS
+set_input_delay {*}$core_outside -max 400 [get_ports {pop_a pop_b}]
+set_input_delay {*}$core_outside -min 0 [get_ports {pop_a pop_b}]
+
+# OPERANDS
+set operand_outputs [get_ports {opa_valid opa_data[*] opa_count[*] opb_valid opb_data[*] opb_count[*]}]
+set_output_delay {*}$core_outside -max 500 $operand_outputs
+set_output_delay {*}$core_outside -min 0 $operand_outputs
+
+# RING
+set ring_inputs [get_ports {ring_shift ring_capture ring_update ring_sdi}]
+set_input_delay {*}$ring_outside -max 5000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+
+set_output_delay {*}$ring_outside -max 5000 [get_ports ring_sdo]
+set_output_delay {*}$ring_outside -min 0 [get_ports ring_sdo]
+
+# SCAN
+# Chain 20 and the last chain of each partition are ring chains, the rest core chains.
+# The chains are idle at speed, so their ports take half a core period.
+set ring_chains {20 30 40 50 60}
+set core_scan_ports {}
+set ring_scan_ports {}
+for {set chain 0} {$chain < 61} {incr chain} {
+  if {$chain in $ring_chains} {
+    lappend ring_scan_ports scan_in\[$chain\] scan_out\[$chain\]
+  } else {
+    lappend core_scan_ports scan_in\[$chain\] scan_out\[$chain\]
+  }
+}
+
+set_input_delay {*}$core_outside -max 500 [get_ports -quiet $core_scan_ports -filter "direction == input"]
+set_input_delay {*}$core_outside -min 0 [get_ports -quiet $core_scan_ports -filter "direction == input"]
+set_output_delay {*}$core_outside -max 500 [get_ports -quiet $core_scan_ports -filter "direction == output"]
+set_output_delay {*}$core_outside -min 0 [get_ports -quiet $core_scan_ports -filter "direction == output"]
+
+set_input_delay {*}$ring_outside -max 5000 [get_ports -quiet $ring_scan_ports -filter "direction == input"]
+set_input_delay {*}$ring_outside -min 0 [get_ports -quiet $ring_scan_ports -filter "direction == input"]
+set_output_delay {*}$ring_outside -max 5000 [get_ports -quiet $ring_scan_ports -filter "direction == output"]
+set_output_delay {*}$ring_outside -min 0 [get_ports -quiet $ring_scan_ports -filter "direction == output"]
+
+# RESETS
+# Both resets are asynchronous and enter through two-flop synchronizers, so they are bounded from the pin instead of timed against a clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# A hold check on an asynchronous pin has no edge to measure from.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
+# CROSSINGS
+# Held ring words are qualified by a synchronized toggle and status returns through synchronizers, so each crossing needs a bound on its delay rather than a phase relation.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so a hold check across them has no meaning.
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Status bits reach the ring only through two-flop synchronizers.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# The clocks are asynchronous, so a hold check across them has no meaning.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
