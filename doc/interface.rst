@@ -270,7 +270,7 @@ writes its result then. The instruction's last pass is the one that grants its
 last pending lanes, and the next instruction can start at the following edge. An
 instruction with no active lanes takes one empty pass.
 
-With ``LDS_ATOMIC_UNITS`` = 4 (not the current value of 8), banks 2j and 2j+1
+With ``LDS_ATOMIC_UNITS`` = 4, the value built, banks 2j and 2j+1
 share one atomic unit. When both banks of a pair would grant an atomic in one
 pass, only the one whose lane comes first in priority order does, and the other
 grants nothing in that pass. This changes timing only.
