@@ -1,15 +1,18 @@
 #!/usr/bin/env bash
-# Every check that runs on each landing, in three parallel streams.
+# Every check that runs on each landing, in four parallel streams.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
 log=build/ci
 
-# FUNCTION STREAM
-function_stream() {
+# FUNCTION STREAMS
+top_function_stream() {
     signoff run signoff/lds_top.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_top_function &&
-    signoff run signoff/lds_partition.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_partition_function &&
     make xcheck
+}
+
+partition_function_stream() {
+    signoff run signoff/lds_partition.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_partition_function
 }
 
 # PARTITION STREAM
@@ -28,15 +31,17 @@ top_stream() {
     signoff run signoff/lds_top.toml --early build/top/1_synth.v -j 4 --out build/signoff/ci_top_early
 }
 
-function_stream >"$log/function.log" 2>&1 &
-function_pid=$!
+top_function_stream >"$log/top_function.log" 2>&1 &
+top_function_pid=$!
+partition_function_stream >"$log/partition_function.log" 2>&1 &
+partition_function_pid=$!
 partition_stream >"$log/partition.log" 2>&1 &
 partition_pid=$!
 top_stream >"$log/top.log" 2>&1 &
 top_pid=$!
 
 status=0
-for stream in function partition top; do
+for stream in top_function partition_function partition top; do
     pid_name="${stream}_pid"
     if wait "${!pid_name}"; then
         echo "PASS $stream"
