@@ -9,6 +9,7 @@ module lds_tb;
   localparam int DEPTH = `LDS_QUEUE_DEPTH;
   localparam int CHAIN = 72;
   localparam int UNITS = `LDS_ATOMIC_UNITS;
+  localparam int MARCH_CYCLES = 10 * 256;  // March C- on one 256-word bank, one access a cycle
 
   localparam logic [3:0] NOP = `LDS_OP_NOP;
   localparam logic [3:0] LOAD = `LDS_OP_LOAD;
@@ -413,6 +414,7 @@ module lds_tb;
   // Checking state
   bit          checking;
   bit          in_bist;
+  int          bist_set_cycle;       // core cycle just after the update that set bist_run
   bit          wm_check;
   bit          pop_pipe1 [2];
   bit          pop_pipe2 [2];
@@ -1154,6 +1156,7 @@ module lds_tb;
   task automatic bist_enter();
     ring_transfer(tools::chain_word(ring_mode, ring_wm[0], ring_wm[1], 1'b1, 1'b0, 1'b0), 1'b1, 1'b1, 1'b1);
     checking = 1'b0;
+    bist_set_cycle = cycle;
     for (int i = 0; i < 48; i++) begin
       if (i >= 7 && req_ready !== 1'b0) begin
         fail($sformatf("req_ready high %0d core cycles after bist_run was set", i));
@@ -1168,17 +1171,25 @@ module lds_tb;
     in_bist = 1'b1;
   endtask
 
-  // Polls the done bits through the ring and checks the fail bits.
+  // Polls the done bits through the ring and checks the fail bits. No bank run can
+  // end before March C- has made every access, so polls captured earlier must see
+  // every done bit low. The capture lags the call by at most six ring cycles.
   task automatic bist_wait(input logic [CHAIN-1:0] expected_fails, input int polls);
     bit done;
+    bit early;
     done = 1'b0;
     for (int poll = 0; poll < polls && !done; poll++) begin
       wait_cycles(500);
+      early = cycle + 60 < bist_set_cycle + MARCH_CYCLES - 20;
       ring_transfer(chain_keep(), 1'b1, 1'b0, 1'b0);
       done = chain_read[POS_DONE] === 1'b1;
       for (int part = 0; part < 4; part++) begin
         if (chain_read[POS_PART + 9*part] !== 1'b1) done = 1'b0;
+        if (early && chain_read[POS_PART + 9*part] !== 1'b0) begin
+          fail($sformatf("partition %0d BIST done %b before March C- can end", part, chain_read[POS_PART + 9*part]));
+        end
       end
+      if (early && chain_read[POS_DONE] !== 1'b0) fail("BIST done before March C- can end");
     end
     if (!done) begin
       fail($sformatf("BIST not done after %0d polls", polls));
@@ -1280,6 +1291,7 @@ module lds_tb;
   // ==========================================================================
 
   `include "lds_tb_tests.sv"
+  `include "lds_tb_cases.sv"
 
   // ==========================================================================
   // MAIN

@@ -316,6 +316,9 @@
     send(ins);
     quiesce();
     req_gap_pct = 0;
+
+    atomic_then_load();
+    atomic_write_operands();
   endtask
 
   // ==========================================================================
@@ -385,6 +388,8 @@
     ring_write(ring_mode, 64, 64, 1'b0, 1'b0, 1'b0);
     settle();
     ring_read();
+
+    paired_pop_deadlock();
   endtask
 
   // ==========================================================================
@@ -397,6 +402,7 @@
     pop_policy[0] = 1;
     pop_policy[1] = 1;
     quiesce();
+    watermark_zero();
     foreach (marks[i]) begin
       ring_write(ring_mode, marks[i], marks[4 - i], 1'b0, 1'b0, 1'b0);
       settle();
@@ -506,6 +512,9 @@
     if (!mem_known[0] || mem[0] != 32'd0) fail("model lost word 0 after the mode 1 stores");
     ring_write(0, 64, 64, 1'b0, 1'b0, 1'b0);
     settle();
+
+    // Watermark of 1 and of 0 kept through a core reset in traffic
+    reload_after_reset();
 
     // Core reset with BIST running: no restart until bist_run is cleared and set
     bist_enter();
@@ -635,9 +644,10 @@
     clear_underflow();
     pop_policy[0] = 0;
     pop_policy[1] = 0;
-    for (int i = 0; i < DEPTH + 4; i++) begin
+    for (int i = 0; i <= DEPTH; i++) begin
       send(tools::conflict_free(0, 1'b1, 2, LOAD));
     end
+    send(tools::conflict_free(1, 1'b1, 2, LOAD));
     wait_count(0, DEPTH, 400);
     wait_cycles(20);
     if (req_ready !== 1'b0) fail("req_ready high with queue A full and requests waiting");
@@ -653,6 +663,15 @@
     ring_read();
     bist_leave();
     ring_read();
+
+    // A store and a load through queue B after the run
+    send(one_lane(0, 1'b0, 0, STORE, 16'h0123, 32'h5A5A_0123));
+    send(one_lane(1, 1'b1, 0, LOAD, 16'h0123, 32'd0));
+    drain(100);
+    expect_head(1, 512'h5A5A_0123, "load after BIST");
+
+    // Entry with a return instruction held at watermark 0
+    bist_entry_held();
 
     // Every word and every queue entry after the run
     pop_policy[0] = 1;
