@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF := signoff
 
-.PHONY: all help check ci model bench bench-partition early early-partition early-top xcheck \
+.PHONY: all help check model bench bench-partition early early-partition early-top xcheck \
 	floorplan-check partition top views signoff clean
 
 all: partition top views
@@ -37,8 +37,8 @@ xcheck:
 -include flow/checks.mk
 
 # CONTINUOUS INTEGRATION
-check ci:
-	.ci/run
+check:
+	scripts/ci_checks.sh
 
 clean:
 	rm -rf $(BUILD)/*
