@@ -4,17 +4,16 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF := signoff
 
-.PHONY: all help check model bench bench-partition early early-partition early-top xcheck \
-	floorplan-check partition top views signoff clean
+.PHONY: all help check model bench bench-partition xcheck signoff clean
 
-all: partition top views
+all: views
 
 help:
 	@echo "make check        CI checks: lock, design, bench, mutants, partition to global placement, early runs, floorplan and scan targets"
 	@echo "make model        protocol models (rumur)"
-	@echo "make partition    partition from synthesis to its last stage"
-	@echo "make top          top level from synthesis to its last stage"
-	@echo "make views        hand-off views of both levels"
+	@echo "make partition-all  partition from synthesis to GDS and its views for the top"
+	@echo "make top          top level from synthesis to GDS"
+	@echo "make views        hand-off views of both levels in build/handoff"
 	@echo "make signoff      every level from a clean build, then the full sign-off and the project's own checks"
 
 # PROTOCOL MODELS
@@ -35,6 +34,20 @@ xcheck:
 -include flow/partition.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/views.mk
+
+# SIGN-OFF
+# Both levels from a clean build, the sign-off command at each, then the project's own checks. A failed level does
+# not stop the rest, so every miss of one run is seen; the last line gives the overall result.
+signoff:
+	rm -rf $(BUILD)/partition $(BUILD)/top $(BUILD)/signoff/lds_partition $(BUILD)/signoff/lds_top
+	$(MAKE) views
+	status=0; \
+	$(SIGNOFF) run signoff/lds_partition.toml -j 8 --out $(BUILD)/signoff/lds_partition || status=1; \
+	$(SIGNOFF) run signoff/lds_top.toml -j 8 --out $(BUILD)/signoff/lds_top || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) xcheck || status=1; \
+	if [ $$status -ne 0 ]; then echo "MAKE SIGNOFF: misses above"; exit 1; fi; echo "MAKE SIGNOFF: all passed"
 
 # CONTINUOUS INTEGRATION
 check:
