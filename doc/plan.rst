@@ -810,6 +810,17 @@ reset, flat timing across the hierarchy, the IR sum at every partition, the SLVT
 share and the floorplan and scan targets. The sign-off command covers the rest at
 both levels.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``20824f6``, the last one that changed ``rtl/``. At
+freeze the bench covers 100% of the RTL's lines and branches at both levels (top
+477 of 477 lines and 212 of 212 branches, partition 163 of 163 and 79 of 79), and
+catches 28 of 30 and 20 of 20 mutants at the top and 30 of 30 and 20 of 20 at the
+partition. Coverage and mutants run in CI from here on. A later change to ``rtl/``
+needs a reason from a report, a review finding or a failing test, named in its
+commit message.
+
 Risks
 -----
 

@@ -7,12 +7,12 @@ log=build/ci
 
 # FUNCTION STREAMS
 top_function_stream() {
-    signoff run signoff/lds_top.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_top_function &&
+    signoff run signoff/lds_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_top_function &&
     make xcheck
 }
 
 partition_function_stream() {
-    signoff run signoff/lds_partition.toml --only lock,design,bench,mutants -j 2 --out build/signoff/ci_partition_function
+    signoff run signoff/lds_partition.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_partition_function
 }
 
 # PARTITION STREAM
