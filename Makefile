@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF := signoff
 
-.PHONY: all help check model bench bench-partition xcheck signoff clean
+.PHONY: all help check model bench bench-partition xcheck supply-check signoff clean
 
 all: views
 
@@ -29,6 +29,10 @@ bench-partition:
 
 xcheck:
 	tests/xcheck/run.sh $(BUILD)/xcheck
+
+# SUPPLY PINS AND GRID OF THE PLACED PARTITION
+supply-check: $(BUILD)/partition/3_place.odb
+	CHECK_DB=$< openroad -exit -no_init scripts/check_supply.tcl
 
 # FLOW STAGES
 -include flow/partition.mk

@@ -19,7 +19,8 @@ partition_function_stream() {
 partition_stream() {
     make partition-place &&
     signoff run signoff/lds_partition.toml --early build/partition/3_place.odb -j 4 --out build/signoff/ci_partition_early &&
-    make floorplan-check
+    make floorplan-check &&
+    make supply-check
 }
 
 # TOP STREAM

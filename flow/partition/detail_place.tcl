@@ -11,4 +11,8 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
+# SUPPLY PINS
+# Buffers that repair added since the grid was built have their supply pins open until now.
+global_connect
+
 write_db $build_dir/3_place.odb
