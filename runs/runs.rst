@@ -45,7 +45,7 @@ run named in the last column is in this folder.
      - +9.0
      - 0 (trial)
      - n/a
-     - 14,333 core
+     - 14,329 core
      - ``partition_place.rst``
    * - top
      - detailed placement, first RTL
@@ -54,7 +54,7 @@ run named in the last column is in this folder.
      - n/a
      - n/a
      - n/a
-     - 90,180 die
+     - 91,715 die
      - ``top_place.rst``
    * - top
      - detailed placement, queue macros off the centre cut
@@ -63,7 +63,7 @@ run named in the last column is in this folder.
      - +11.6
      - 327,156 (trial)
      - n/a
-     - 90,180 die
+     - 91,715 die
      - ``top_place.rst``
    * - partition
      - clock tree
@@ -72,5 +72,59 @@ run named in the last column is in this folder.
      - +1.2
      - n/a
      - n/a
-     - 14,333 core
+     - 14,329 core
      - ``partition_route.rst``
+   * - partition
+     - global route, adjustment 0.25
+     - n/a
+     - n/a
+     - n/a
+     - 3,888 after 3 rounds, stopped
+     - n/a
+     - 14,329 core
+     - ``partition_route.rst``
+   * - partition
+     - global route, M6 full and M2 to M5 at 0.1, three repair rounds
+     - +20.9
+     - 0
+     - +6.1
+     - 0
+     - n/a
+     - 14,329 core
+     - ``partition_route.rst``
+   * - partition
+     - detailed route, iteration 11 (running)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 611
+     - 14,329 core
+     - ``partition_route.rst``
+   * - top
+     - trial global route, abstract without M6 bands, 86.4 um spine
+     - n/a
+     - n/a
+     - n/a
+     - 1,765 after 2 rounds
+     - n/a
+     - 92,099 die
+     - ``top_route.rst``
+   * - top
+     - clock tree
+     - -32.1
+     - -60.5
+     - +4.3 (fast)
+     - n/a
+     - n/a
+     - 92,099 die
+     - ``top_route.rst``
+   * - top
+     - global route, 20 rounds, no repair
+     - -95.8
+     - -7,828.7
+     - -48.8
+     - 31
+     - n/a
+     - 92,099 die
+     - ``top_route.rst``

@@ -2,7 +2,7 @@ Top placement
 =============
 
 The top was placed three times against a trial abstract of the partition. The die
-is 355.32 x 253.8 um with an 81 um spine and a 10.8 um channel between west and
+is 355.32 x 258.12 um with an 81 um spine and a 10.8 um channel between west and
 east partitions.
 
 .. list-table::

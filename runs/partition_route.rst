@@ -1,0 +1,64 @@
+Partition clock tree and routing
+================================
+
+The partition's back end from the placed database: clock tree, global route with
+timing repair, and detailed route.
+
+Clock tree
+----------
+
+The tree is LVT BUFx4, BUFx8 and BUFx12 with clock wires estimated on M5. The
+bank macros' clock pins are taken off before the tree is built and hung, one
+BUFx12 per macro pair, on the register tree one or two levels above the nearest
+register leaf. A tap nearer the root clocked the macros 12 ps earlier but slowed a
+whole branch and put the port registers 32.5 ps over the mean, so the tap stays
+below the top three levels. The tree builder also clocked eight lane and bank
+clock gates up to 25 ps early, and one BUFx2 ahead of each brings them into line.
+
+.. code-block:: text
+
+   core_clk mean 265.5 ps slow / 149.5 fast, registers 233.8-288.2 / 129.8-166.8
+   port registers -10.9/+22.7 ps slow, -7.1/+17.3 fast of the mean
+   macros 265-273 ps slow, 151-158 fast
+   WNS +21.0 ps, TNS 0, hold WNS +1.2 ps (func, two corners)
+   hold cells 1,906, of them 124 on macro inputs, none on the atomic path
+
+The insertion delay that the top balances to is 265.5 ps at the slow corner and
+149.5 ps at the fast one, from placement parasitics.
+
+Global route
+------------
+
+The stock layer adjustment of 0.25 did not converge: 3,888 overflow after three
+rounds, sitting over macro pair 1 and along the port band on M2 and M4. M6 is
+already thinned to its defined tracks, so it now keeps full capacity, and M2 to M5
+take 0.1. That gave no overflow at 33.4% use and 424 mm of wire.
+
+With global-route parasitics the slack was -139 ps before repair. The worst path
+ran from ``u_bank2.atomic_operand0[25]`` into the write data of bank 2: the
+operand flop stood west of bank 2 and its loads east of bank 3, so the net
+detoured 120 um round the pair (30.9 fF, 411 ps slew). With four atomic units the
+unit of a pair sits on the far side of one of its two macros, so its operand and
+result nets cross the pair. Repair and incremental routing now alternate until
+setup, hold and slew hold:
+
+.. code-block:: text
+
+   round 1  setup -210.5 ps  hold -27.2 ps  207 slew violations
+   round 2  setup   +0.1 ps  hold  +5.9 ps    8 slew violations
+   round 3  setup  +20.9 ps  hold  +6.1 ps    0 slew violations
+
+Hold cells after global route: 2,089, of them 154 on macro inputs and none on
+the atomic path.
+
+Detailed route
+--------------
+
+The router's violations by iteration were 30,083, 12,306, 11,709, then under
+3,000 from the fifth, 1,069 after the ninth and 611 after the eleventh, mostly
+end-of-line keep-out, shorts and spacing on M2 to M4. Each late iteration takes 6
+to 10 minutes with little parallel work, so the misses sit in few places. The
+cell area per 10 x 10 um bin is 58 to 74% in the port band (y 0 to 10 um) against
+40 to 50% in the channels, and the band's port buffers, port registers and 1,817
+pins are the likely place of the remaining M2 shorts. The run table gives the
+last figure reached.

@@ -1,0 +1,69 @@
+Top clock tree and routing
+==========================
+
+Routing capacity over the partitions
+------------------------------------
+
+The first trial route overflowed by 278,000 on M7 over partitions 0 and 2 (see the
+placement record). A probe on the placed DEF without supply wires compared
+abstracts:
+
+.. code-block:: text
+
+   abstract as written (M1..M6 full)        M6   863,629  M7   866,988  M7 overflow 335,366
+   M6 as 450 bands                          M6   852,286  M7   851,012
+   M6 bands, M6 grid on the free tracks     M6   852,262  M7   851,012
+   no M6 obstruction                        M6 1,577,781  M7 2,465,088  M7 overflow 0
+
+The global router merges a block's obstructions on one layer into one box, so M6
+over the partitions gets no capacity even when the obstruction is drawn as bands
+over the partition's own tracks, and it then blocks M7, the top routing layer,
+over the block as well. The top now reads the abstract without its M6 bands for
+global routing and tells the router that one M6 track in three is free there by a
+region adjustment of 0.67. The bands go back on the master before detailed
+routing, so the detailed router sees the true obstruction. The spine grew from 81
+to 86.4 um, so the free M6 tracks of both partition rows lie on one 64 nm grid,
+and the die to 355.32 x 259.2 um.
+
+Clock tree
+----------
+
+The request link's gated trees first had 1,216 sinks spanning the spine and put
+their clock gates about 300 ps ahead of the registers, -107 ps of setup at the
+gates' enables. Each clock gate is now copied once per 60 um of spine that its
+registers cover (31 copies), so every gated tree is local. The partitions' clock
+pins are fed from the root through west and east buffers and delay buffers until
+the partition pin plus its own 265.5 ps meets the top registers' mean.
+
+.. code-block:: text
+
+   core_clk mean 456.5 / 269.0 ps (slow/fast), registers 425..499 ps slow
+   port registers -31.4/+26.0 ps slow, -14.9/+14.3 fast of the mean
+   setup WNS -32.1 ps slow (u_req_buffer.u_slot1_gate.u_icg_copy5/ENA), TNS -60.5, fast +38.2
+   hold +7.2 ps slow, +4.3 fast; 1,078 hold buffers
+
+The slow port register 31.4 ps under the mean is over signoff's 30 ps.
+
+Global route
+------------
+
+Fifty rounds without ``-allow_congestion`` left 15 overflow, all in the first
+gcell row at the south edge over partition 0, where only M6 and M7 are open; the
+stage stopped after 35 minutes. Twenty rounds with ``-allow_congestion`` leave 31
+(M4 5, M6 21, M7 5) in that row to the detailed router.
+
+.. code-block:: text
+
+   centre cut (guides): M2 1,414, M4 1,430, M6 967 nets
+   free tracks:         M2 1,920, M4 1,800, M6 1,930 (1,158 in the spine, 772 over the partitions)
+   total 3,811 of 5,650, 67%
+   timing at global route, no repair: setup slow -95.8 ps (scan_out[59]), fast +29.9;
+   hold slow -48.8 ps, fast -33.3 ps (u_req_buffer.slot0_row[55]); TNS -7,828.7 ps
+
+The centre cut runs at 67%, as the plan derives. Repair with incremental
+rerouting ran over 15 minutes in repair_design without finishing and was left out
+of this run, so the routed top starts with those misses, which are for the ECO
+stage. The worst setup path is partition 3's core chain to its scan output on the
+west edge, which only the at-speed budget of the idle scan ports makes a path.
+
+.. image:: lds_top_congestion.png
