@@ -1,12 +1,13 @@
 TOP_BUILD := build/top
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TOP_THREADS := 4
-TOP_OPENROAD := taskset -c 0-3 openroad -threads $(TOP_THREADS) -no_init -exit
+TOP_THREADS ?= 4
+TOP_CPUS ?= 0-3
+TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -exit
 
 # DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets DONT_USE_CELLS
 # itself, so the whole list goes on the command line.
 TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TOP_ORFS := taskset -c 0-3 $(MAKE) -f $(FLOW_HOME)/Makefile \
+TOP_ORFS := taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD)/orfs \
 	ABSTRACT_DIR=$(CURDIR)/$(TOP_BUILD)/abstract NUM_CORES=$(TOP_THREADS) \
 	DONT_USE_CELLS="$(TOP_DONT_USE)"
@@ -14,10 +15,12 @@ TOP_ORFS := taskset -c 0-3 $(MAKE) -f $(FLOW_HOME)/Makefile \
 # The partition's databases give the abstract once they exist. Pointing this at an empty folder gives the stand-in.
 TOP_PARTITION_BUILD ?= build/partition
 
-TOP_STAGE_ENV := PLATFORM_DIR=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) \
-	ABSTRACT_DIR=$(TOP_BUILD)/abstract TOP_THREADS=$(TOP_THREADS)
+TOP_ROUTE_THREADS ?= $(TOP_THREADS)
+TOP_STAGE_ENV := PLATFORM_DIR=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) ABSTRACT_DIR=$(TOP_BUILD)/abstract \
+	TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) QT_QPA_PLATFORM=offscreen
 
-.PHONY: top-abstract top-synth top-floorplan top-pdn top-scan top-place top-report top-congestion top-floorplan-check
+.PHONY: top-abstract top-synth top-floorplan top-pdn top-scan top-place top-cts top-route top-final top top-report \
+	top-congestion top-floorplan-check
 
 # Runs one stage script and keeps its log and time.
 define top_stage
@@ -31,11 +34,14 @@ $(TOP_BUILD)/abstract/lds_partition_ports.v: rtl/lds_partition.v rtl/lds_params.
 	mkdir -p $(@D)
 	yosys -q -p "read_verilog -Irtl -lib rtl/lds_partition.v; write_verilog -blackboxes $@"
 
-$(TOP_BUILD)/abstract/lds_partition.lef: flow/top/abstract.tcl $(TOP_BUILD)/abstract/lds_partition_ports.v \
-		$(wildcard $(TOP_PARTITION_BUILD)/[0-9]*.odb)
-	$(TOP_STAGE_ENV) PARTITION_BUILD=$(TOP_PARTITION_BUILD) PARTITION_PORTS=$(TOP_BUILD)/abstract/lds_partition_ports.v \
-		PARTITION_WIDTH=172.8 PARTITION_HEIGHT=86.4 \
-		$(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_BUILD)/abstract.log 2>&1
+# Each timing view is written in a session of its own. The partition's files are no prerequisites, because its own
+# rules would then run from here: make -B top-abstract takes a newer partition.
+$(TOP_BUILD)/abstract/lds_partition.lef: flow/top/abstract.tcl $(TOP_BUILD)/abstract/lds_partition_ports.v
+	for corner in fast slow; do \
+		$(TOP_STAGE_ENV) PARTITION_BUILD=$(TOP_PARTITION_BUILD) PARTITION_PORTS=$(TOP_BUILD)/abstract/lds_partition_ports.v \
+			PARTITION_WIDTH=172.8 PARTITION_HEIGHT=86.4 ABSTRACT_CORNER=$$corner \
+			$(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_BUILD)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
 
 top-abstract: $(TOP_BUILD)/abstract/lds_partition.lef
 
@@ -66,11 +72,43 @@ $(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/global_place.t
 $(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb flow/top/detail_place.tcl
 	$(call top_stage,detail_place)
 
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/cts.tcl
+	$(call top_stage,cts)
+
+$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tcl
+	$(call top_stage,global_route)
+
+$(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/8_global_route.odb flow/top/detail_route.tcl
+	$(call top_stage,detail_route)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_detail_route.odb flow/top/final.tcl
+	$(call top_stage,final)
+
+# GDS
+# The kit has no layout of the fakeram and fakeregfile macros, so their cells stay empty in the stream. KLayout counts
+# the LEF paths of the technology file from the DEF's folder, so they are written relative to the build folder.
+TOP_LEFS := $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(TOP_PLATFORM)/lef/fakeregfile_64x64.lef $(CURDIR)/$(TOP_BUILD)/abstract/lds_partition.lef
+TOP_GDS_FILES := $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(CURDIR)/$(TOP_PARTITION_BUILD)/6_final.gds
+
+$(TOP_BUILD)/klayout.lyt: $(TOP_PLATFORM)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(TOP_LEFS) --reference-dir $(CURDIR)/$(TOP_BUILD)
+
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt
+	test -f $(TOP_PARTITION_BUILD)/6_final.gds
+	GDS_ALLOW_EMPTY="fake.*" klayout -zz -rd design_name=lds_top -rd in_def=$(TOP_BUILD)/6_final.def \
+		-rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1
+
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
 top-place: $(TOP_BUILD)/6_detail_place.odb
-top: top-place
+top-cts: $(TOP_BUILD)/7_cts.odb
+top-route: $(TOP_BUILD)/9_detail_route.odb
+top-final: $(TOP_BUILD)/6_final.gds
+top: top-final
 
 # REPORTS
 TOP_MODES := func bist shift

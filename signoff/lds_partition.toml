@@ -58,6 +58,13 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10.0
 
+# POWER
+# The top's workload window drives the partition too; the partition is fed at its short M6 supply pins.
+[power]
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+
 # MACROS
 [[macro]]
 name = "fakeram7_256x32"

@@ -41,6 +41,16 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# POWER
+# The workload's peak window (prefilled queues, conflict-free atomics on alternate banks, both queues popped every
+# cycle) gives the activity. The top is fed at its bumps, each a 16 um pad on its net's M9 strap.
+[power]
+workload = "test=workload"
+from_ns = "power_window_start_ns"
+to_ns = "power_window_end_ns"
+sources.VDD = [["M9", 26.160, 21.600], ["M9", 26.160, 25.600], ["M9", 26.160, 29.600], ["M9", 26.160, 33.600], ["M9", 26.160, 37.600], ["M9", 26.160, 121.600], ["M9", 26.160, 125.600], ["M9", 26.160, 129.600], ["M9", 26.160, 133.600], ["M9", 26.160, 137.600], ["M9", 26.160, 221.600], ["M9", 26.160, 225.600], ["M9", 26.160, 229.600], ["M9", 26.160, 233.600], ["M9", 26.160, 237.600], ["M9", 76.160, 71.600], ["M9", 76.160, 75.600], ["M9", 76.160, 79.600], ["M9", 76.160, 83.600], ["M9", 76.160, 87.600], ["M9", 76.160, 171.600], ["M9", 76.160, 175.600], ["M9", 76.160, 179.600], ["M9", 76.160, 183.600], ["M9", 76.160, 187.600], ["M9", 126.160, 21.600], ["M9", 126.160, 25.600], ["M9", 126.160, 29.600], ["M9", 126.160, 33.600], ["M9", 126.160, 37.600], ["M9", 126.160, 121.600], ["M9", 126.160, 125.600], ["M9", 126.160, 129.600], ["M9", 126.160, 133.600], ["M9", 126.160, 137.600], ["M9", 126.160, 221.600], ["M9", 126.160, 225.600], ["M9", 126.160, 229.600], ["M9", 126.160, 233.600], ["M9", 126.160, 237.600], ["M9", 176.160, 71.600], ["M9", 176.160, 75.600], ["M9", 176.160, 79.600], ["M9", 176.160, 83.600], ["M9", 176.160, 87.600], ["M9", 176.160, 171.600], ["M9", 176.160, 175.600], ["M9", 176.160, 179.600], ["M9", 176.160, 183.600], ["M9", 176.160, 187.600], ["M9", 226.160, 21.600], ["M9", 226.160, 25.600], ["M9", 226.160, 29.600], ["M9", 226.160, 33.600], ["M9", 226.160, 37.600], ["M9", 226.160, 121.600], ["M9", 226.160, 125.600], ["M9", 226.160, 129.600], ["M9", 226.160, 133.600], ["M9", 226.160, 137.600], ["M9", 226.160, 221.600], ["M9", 226.160, 225.600], ["M9", 226.160, 229.600], ["M9", 226.160, 233.600], ["M9", 226.160, 237.600], ["M9", 276.160, 71.600], ["M9", 276.160, 75.600], ["M9", 276.160, 79.600], ["M9", 276.160, 83.600], ["M9", 276.160, 87.600], ["M9", 276.160, 171.600], ["M9", 276.160, 175.600], ["M9", 276.160, 179.600], ["M9", 276.160, 183.600], ["M9", 276.160, 187.600], ["M9", 326.160, 21.600], ["M9", 326.160, 25.600], ["M9", 326.160, 29.600], ["M9", 326.160, 33.600], ["M9", 326.160, 37.600], ["M9", 326.160, 121.600], ["M9", 326.160, 125.600], ["M9", 326.160, 129.600], ["M9", 326.160, 133.600], ["M9", 326.160, 137.600], ["M9", 326.160, 221.600], ["M9", 326.160, 225.600], ["M9", 326.160, 229.600], ["M9", 326.160, 233.600], ["M9", 326.160, 237.600]]
+sources.VSS = [["M9", 29.160, 71.600], ["M9", 29.160, 75.600], ["M9", 29.160, 79.600], ["M9", 29.160, 83.600], ["M9", 29.160, 87.600], ["M9", 29.160, 171.600], ["M9", 29.160, 175.600], ["M9", 29.160, 179.600], ["M9", 29.160, 183.600], ["M9", 29.160, 187.600], ["M9", 79.160, 21.600], ["M9", 79.160, 25.600], ["M9", 79.160, 29.600], ["M9", 79.160, 33.600], ["M9", 79.160, 37.600], ["M9", 79.160, 121.600], ["M9", 79.160, 125.600], ["M9", 79.160, 129.600], ["M9", 79.160, 133.600], ["M9", 79.160, 137.600], ["M9", 79.160, 221.600], ["M9", 79.160, 225.600], ["M9", 79.160, 229.600], ["M9", 79.160, 233.600], ["M9", 79.160, 237.600], ["M9", 129.160, 71.600], ["M9", 129.160, 75.600], ["M9", 129.160, 79.600], ["M9", 129.160, 83.600], ["M9", 129.160, 87.600], ["M9", 129.160, 171.600], ["M9", 129.160, 175.600], ["M9", 129.160, 179.600], ["M9", 129.160, 183.600], ["M9", 129.160, 187.600], ["M9", 179.160, 21.600], ["M9", 179.160, 25.600], ["M9", 179.160, 29.600], ["M9", 179.160, 33.600], ["M9", 179.160, 37.600], ["M9", 179.160, 121.600], ["M9", 179.160, 125.600], ["M9", 179.160, 129.600], ["M9", 179.160, 133.600], ["M9", 179.160, 137.600], ["M9", 179.160, 221.600], ["M9", 179.160, 225.600], ["M9", 179.160, 229.600], ["M9", 179.160, 233.600], ["M9", 179.160, 237.600], ["M9", 229.160, 71.600], ["M9", 229.160, 75.600], ["M9", 229.160, 79.600], ["M9", 229.160, 83.600], ["M9", 229.160, 87.600], ["M9", 229.160, 171.600], ["M9", 229.160, 175.600], ["M9", 229.160, 179.600], ["M9", 229.160, 183.600], ["M9", 229.160, 187.600], ["M9", 279.160, 21.600], ["M9", 279.160, 25.600], ["M9", 279.160, 29.600], ["M9", 279.160, 33.600], ["M9", 279.160, 37.600], ["M9", 279.160, 121.600], ["M9", 279.160, 125.600], ["M9", 279.160, 129.600], ["M9", 279.160, 133.600], ["M9", 279.160, 137.600], ["M9", 279.160, 221.600], ["M9", 279.160, 225.600], ["M9", 279.160, 229.600], ["M9", 279.160, 233.600], ["M9", 279.160, 237.600], ["M9", 329.160, 71.600], ["M9", 329.160, 75.600], ["M9", 329.160, 79.600], ["M9", 329.160, 83.600], ["M9", 329.160, 87.600], ["M9", 329.160, 171.600], ["M9", 329.160, 175.600], ["M9", 329.160, 179.600], ["M9", 329.160, 183.600], ["M9", 329.160, 187.600]]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_64x64"

@@ -1,6 +1,35 @@
 set platform $::env(PLATFORM_DIR)
 set out $::env(ABSTRACT_DIR)
+set corner $::env(ABSTRACT_CORNER)
+set views $::env(PARTITION_BUILD)/views
 file mkdir $out
+
+# ROUTING VIEW
+# The same abstract without the M6 bands, which the top puts back on the master after global routing
+proc write_routing_view {} {
+    set channel [open $::out/lds_partition.lef]
+    set text [read $channel]
+    close $channel
+    set obstruction [string last "  OBS\n" $text]
+    if {![regexp -start $obstruction -indices {    LAYER M6 ;\n(?:\s*RECT[^;]*;\n)+} $text whole]} {
+        error "no M6 obstruction in $::out/lds_partition.lef"
+    }
+    set channel [open $::out/lds_partition_routing.lef w]
+    puts -nonewline $channel [string replace $text {*}$whole ""]
+    close $channel
+}
+
+# PARTITION VIEWS
+# The partition's own views replace the abstract made here once its flow has written them.
+if {[file exists $views/lds_partition.lef] && [file exists $views/lds_partition_$corner.lib]} {
+    puts "abstract from $views"
+    file copy -force $views/lds_partition_$corner.lib $out/lds_partition_$corner.lib
+    if {$corner eq "slow"} {
+        file copy -force $views/lds_partition.lef $out/lds_partition.lef
+        write_routing_view
+    }
+    exit
+}
 
 # LIBRARIES
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -9,17 +38,17 @@ foreach vt {R L SL} {
 }
 read_lef $platform/lef/fakeram7_256x32.lef
 
-# The timing model is written with the slow corner alone, because with several corners
-# loaded every arc takes the slow clock-to-output.
+# One corner a session, because with several corners loaded every arc takes the slow clock-to-output.
+set process [dict get {slow SS fast FF} $corner]
 source $platform/liberty_suppressions.tcl
 foreach group {AO INVBUF OA SIMPLE} {
     foreach vt {RVT LVT SLVT} {
         set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib.gz
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib.gz
     }
 }
 foreach vt {RVT LVT SLVT} {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
 }
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib
 
@@ -190,15 +219,53 @@ if {$source ne ""} {
 }
 
 # LEF
-write_abstract_lef -bloat_occupied_layers $out/lds_partition.lef
+# The partition's wires and straps lie only on its defined M6 tracks, so the M6 obstruction is drawn as one band over
+# each run of defined tracks and the free third stays open to the top.
+if {$corner eq "slow"} {
+    write_abstract_lef -bloat_occupied_layers $out/lds_partition.lef
+    set block [ord::get_db_block]
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set half_width [expr {[$m6 getWidth] / 2}]
+    set bands {}
+    foreach y [lsort -integer [[$block findTrackGrid $m6] getGridY]] {
+        if {[llength $bands] && $y - [lindex $bands end 1] <= [$m6 getPitch]} {
+            lset bands end 1 $y
+        } else {
+            lappend bands [list $y $y]
+        }
+    }
+    set channel [open $out/lds_partition.lef]
+    set text [read $channel]
+    close $channel
+    set obstruction [string last "  OBS\n" $text]
+    if {![regexp -start $obstruction -indices {LAYER M6 ;\n\s*RECT\s+(\S+) \S+ (\S+) \S+ ;\n} $text whole left right]} {
+        error "no M6 obstruction in the abstract"
+    }
+    set left [string range $text {*}$left]
+    set right [string range $text {*}$right]
+    set rectangles "LAYER M6 ;\n"
+    set units [$block getDbUnitsPerMicron]
+    foreach band $bands {
+        append rectangles [format "     RECT  %s %.3f %s %.3f ;\n" $left [expr {double([lindex $band 0] - $half_width) / $units}] \
+            $right [expr {double([lindex $band 1] + $half_width) / $units}]]
+    }
+    set channel [open $out/lds_partition.lef w]
+    puts -nonewline $channel [string replace $text {*}$whole $rectangles]
+    close $channel
+    puts "M6 obstruction: [llength $bands] bands"
+}
 
 # TIMING MODEL
-# The clocks get no driving cell, which write_timing_model would count into every arc.
+# The clocks get no driving cell, which write_timing_model would count into every arc. Past the partition's clock tree
+# the model carries its insertion delay.
 create_clock -name core_clk -period 1000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_latency -source 0 [all_clocks]
-if {[string match *place* [file tail $source]]} {
+if {[regexp {^[4-9]_} [file tail $source]]} { set_propagated_clock [all_clocks] }
+if {[regexp {^[3-9]_} [file tail $source]]} {
     source $platform/setRC.tcl
     estimate_parasitics -placement
 }
-write_timing_model -library_name lds_partition -cell_name lds_partition $out/lds_partition.lib
+write_timing_model -library_name lds_partition_$corner -cell_name lds_partition $out/lds_partition_$corner.lib
+if {$corner eq "slow"} { write_routing_view }
+

@@ -14,7 +14,7 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/lds_top.func.sdc
 # The partitions are hardened blocks here, read through their abstract and timing model.
 export SYNTH_BLACKBOXES = lds_partition
 export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/lds_partition.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/lds_partition.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LIBS = $(ABSTRACT_DIR)/lds_partition_slow.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 
 # SYNTHESIS
 export CORNER = WC

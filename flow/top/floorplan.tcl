@@ -55,13 +55,47 @@ foreach entry $partitions {
     $inst setPlacementStatus FIRM
 }
 
-# The top routes over the partitions on M6 and M7 only.
+# The top routes over the partitions on M6 and M7 only. The strip along the port edge stays open, so the router can
+# reach the partition's pins there.
+set port_strip [dbu [expr {$pin_depth + 1.0}]]
 foreach entry $partitions {
-    set box [[lindex $entry 1] getBBox]
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    set bottom [expr {[$inst getOrient] eq "MX" ? [$box yMin] : [$box yMin] + $port_strip}]
+    set top [expr {[$inst getOrient] eq "MX" ? [$box yMax] - $port_strip : [$box yMax]}]
     foreach layer {M1 M2 M3 M4 M5} {
-        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        odb::dbObstruction_create $block [$tech findLayer $layer] [$box xMin] $bottom [$box xMax] $top
     }
 }
+
+# M6 TRACKS
+# The gaps between the bands of the partition's M6 obstruction are its free tracks. The top's M6 grid is laid through
+# them, which needs the spine height to put the north and south partitions' gaps on one grid.
+set m6 [$tech findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+lassign [$m6_grid getGridPatternY 0] origin count pitch
+set bands [lsort -real -index 1 [partition_m6_bands]]
+set free {}
+foreach below [lrange $bands 0 end-1] above [lrange $bands 1 end] {
+    lappend free [expr {([lindex $below 3] + [lindex $above 1]) / 2}]
+}
+set phases {}
+foreach entry $partitions {
+    set inst [lindex $entry 1]
+    set box [$inst getBBox]
+    foreach y $free {
+        set track [expr {[$inst getOrient] eq "MX" ? [$box yMax] - [dbu $y] : [$box yMin] + [dbu $y]}]
+        dict set phases [expr {$track % $pitch}] 1
+    }
+}
+if {[dict size $phases] != 1} { error "the partitions' free M6 tracks lie on [dict size $phases] grids ([dict keys $phases])" }
+set phase [lindex [dict keys $phases] 0]
+set crossing [$m6_grid getGridPatternX 0]
+odb::dbTrackGrid_destroy $m6_grid
+set m6_grid [odb::dbTrackGrid_create $block $m6]
+$m6_grid addGridPatternX {*}$crossing
+$m6_grid addGridPatternY $phase [expr {([[$block getDieArea] yMax] - $phase) / $pitch + 1}] $pitch
+puts "M6 tracks every $pitch from $phase, [llength $free] free over each partition"
 
 # The channels carry only the clock and reset from the south edge and the grid.
 foreach {bottom top} [list 0 $spine_bottom $spine_top $die_height] {

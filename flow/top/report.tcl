@@ -4,7 +4,9 @@ set_thread_count $threads
 set stage $::env(TOP_STAGE)
 set mode $::env(TOP_MODE)
 
-read_libraries
+# A routed stage is timed at both corners on its extracted parasitics.
+set corners [expr {[file exists $build_dir/$stage.spef] ? {slow fast} : {slow}}]
+read_libraries $corners
 if {[file extension $stage] eq ".v"} {
     read_verilog $stage
     link_design $design
@@ -18,7 +20,11 @@ read_sdc $constraints_dir/$design.$mode.sdc
 
 set block [ord::get_db_block]
 set placed [expr {[llength [$block getRows]] > 0 && [[lindex [$block getInsts] 0] isPlaced]}]
-if {$placed} {
+if {[llength $corners] > 1} {
+    set ::clock_tree_built 1
+    read_sdc $constraints_dir/$design.$mode.sdc
+    foreach corner $corners { read_spef -corner $corner $build_dir/$stage.spef }
+} elseif {$placed} {
     source $platform_dir/setRC.tcl
     estimate_parasitics -placement
 }
@@ -28,10 +34,19 @@ check_setup -verbose > $prefix.check_setup.rpt
 
 # SUMMARY
 set summary [open $prefix.summary.rpt w]
-puts $summary "stage $stage, mode $mode, slow corner"
+puts $summary "stage $stage, mode $mode, corners $corners"
 foreach {check side} {setup max hold min} {
     puts $summary [format "%s WNS %.1f ps, TNS %.1f ps" $check [sta::time_sta_ui [sta::worst_slack_cmd $side]] \
         [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]]
+}
+if {[llength $corners] > 1} {
+    close $summary
+    foreach corner $corners {
+        foreach side {max min} {
+            report_checks -scenes $corner -path_delay $side -format end -group_path_count 1 -digits 1 >> $prefix.summary.rpt
+        }
+    }
+    set summary [open $prefix.summary.rpt a]
 }
 
 # SPINE

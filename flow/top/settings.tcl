@@ -3,33 +3,204 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 set slow_libs {}
+set fast_libs {}
 foreach flavor {R L SL} {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     set vt [dict get {R RVT L LVT SL SLVT} $flavor]
     foreach group {AO INVBUF OA SIMPLE} {
-        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+        set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+        lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib.gz
+        lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_$date.lib.gz
     }
     lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+    lappend fast_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
 }
 set queue_master fakeregfile_64x64
 set partition_master lds_partition
-set macro_lefs [list $platform_dir/lef/$queue_master.lef build/top/abstract/$partition_master.lef]
-set macro_libs [list $platform_dir/lib/NLDM/$queue_master.lib build/top/abstract/$partition_master.lib]
+set queue_lef $platform_dir/lef/$queue_master.lef
+set queue_lib $platform_dir/lib/NLDM/$queue_master.lib
+set abstract_dir build/top/abstract
+set partition_lef $abstract_dir/$partition_master.lef
+# The same abstract without its M6 obstruction, see PARTITION M6 in the route stage
+set partition_routing_lef $abstract_dir/${partition_master}_routing.lef
 
 set design lds_top
 set build_dir build/top
 set constraints_dir constraints
-set threads 4
+set threads [expr {[info exists ::env(TOP_THREADS)] ? $::env(TOP_THREADS) : 4}]
 
-proc read_libraries {} {
-    foreach lef [concat [list $::tech_lef] $::cell_lefs $::macro_lefs] { read_lef $lef }
+# The queue macros have a typical view only, which serves both corners.
+proc read_libraries {{corners slow}} {
+    foreach lef [concat [list $::tech_lef] $::cell_lefs [list $::queue_lef $::partition_routing_lef]] { read_lef $lef }
     source $::platform_dir/liberty_suppressions.tcl
-    foreach lib [concat $::slow_libs $::macro_libs] { read_liberty $lib }
+    if {[llength $corners] > 1} { define_corners {*}$corners }
+    foreach corner $corners {
+        set libs [concat [set ::${corner}_libs] [list $::queue_lib $::abstract_dir/${::partition_master}_$corner.lib]]
+        foreach lib $libs {
+            if {[llength $corners] > 1} { read_liberty -corner $corner $lib } else { read_liberty $lib }
+        }
+    }
+}
+
+# M6 bands of the partition's obstruction, in microns of the partition's own frame
+proc partition_m6_bands {} {
+    set channel [open $::partition_lef]
+    set text [read $channel]
+    close $channel
+    set obstruction [string range $text [string last "  OBS\n" $text] end]
+    if {![regexp {LAYER M6 ;\n((?:\s*RECT[^;]*;\n)+)} $obstruction -> rectangles]} {
+        error "$::partition_lef has no M6 obstruction"
+    }
+    return [lmap {keyword x0 y0 x1 y1 end} [regsub -all {;} $rectangles " ; "] { list $x0 $y0 $x1 $y1 }]
+}
+
+# The flow repairs with scan enable free, so that the enable's own tree and the shift paths are repaired too. Their
+# timing belongs to shift mode, where sign-off judges it, so here the enable is only held to slew and load.
+proc read_constraints {mode} {
+    read_sdc $::constraints_dir/$::design.$mode.sdc
+    unset_case_analysis [get_ports $::scan_enable_port]
+    set_false_path -from [get_ports $::scan_enable_port]
+}
+
+proc report_corner_slack {} {
+    foreach corner {slow fast} {
+        foreach delay {max min} {
+            report_checks -scenes $corner -path_delay $delay -format end -group_path_count 1 -digits 1
+        }
+    }
+}
+
+# Mean, spread and port registers' offsets of each clock's register arrivals, and the macros' clock pins
+proc report_clock_arrivals {file} {
+    set out [open $file w]
+    set skip [get_ports {core_clk ring_clk scan_en}]
+    set inputs [lmap port [all_inputs] { if {$port in $skip} continue; set port }]
+    set port_registers {}
+    foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
+        dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    puts $out [format "%-8s %-6s %6s %8s %8s %8s %8s %8s" clock corner sinks mean min max "port lo" "port hi"]
+    foreach clock {core_clk ring_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {corner mean} $means {
+            set times {}
+            set port_times {}
+            dict for {pin corners} $pins {
+                set time [dict get $corners $corner]
+                lappend times $time
+                if {[dict exists $port_registers [get_full_name [$pin instance]]]} { lappend port_times $time }
+            }
+            set port_times [lsort -real $port_times]
+            puts $out [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %+8.1f %+8.1f" $clock $corner [llength $times] \
+                [expr {$mean * 1e12}] [expr {[tcl::mathfunc::min {*}$times] * 1e12}] \
+                [expr {[tcl::mathfunc::max {*}$times] * 1e12}] [expr {([lindex $port_times 0] - $mean) * 1e12}] \
+                [expr {([lindex $port_times end] - $mean) * 1e12}]]
+        }
+    }
+    puts $out "\nmacro clock pins, ps"
+    set macros [get_cells -filter "ref_name == $::queue_master || ref_name == $::partition_master" *]
+    foreach pin [get_pins -of_objects $macros -filter "name == wclk || name == rclk || name == core_clk || name == ring_clk"] {
+        set line [format "%-36s" [get_full_name $pin]]
+        dict for {clock corners} [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise] {
+            dict for {corner time} $corners { append line [format "  %s %s %6.1f" $clock $corner [expr {$time * 1e12}]] }
+        }
+        puts $out $line
+    }
+    close $out
+}
+
+# Two of every three M6 tracks over a partition are its own. The router is told so by an adjustment, because the
+# partition's M6 bands are kept off the master until global routing is done.
+proc adjust_partition_m6 {} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition_master} continue
+        set box [$inst getBBox]
+        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+            { expr {double($value) / $dbu} }] -layer M6 -adjustment $::partition_m6_adjustment
+    }
+}
+
+# Each net is counted once on each horizontal layer whose guides cross the die's centre line, beside the free
+# tracks there: the spine's M2, M4 and M6 tracks not under a supply strap, and the free M6 tracks over the partitions.
+proc report_centre_cut {file} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set centre [expr {[[$block getDieArea] xMax] / 2}]
+    set rows [$block getRows]
+    set spine_bottom [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
+    set spine_top [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] yMax}]]
+    set demand [dict create M2 0 M4 0 M6 0]
+    set outside 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set seen {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            set layer [[$guide getLayer] getName]
+            if {![dict exists $demand $layer] || [$box xMin] > $centre || [$box xMax] < $centre || $layer in $seen} continue
+            lappend seen $layer
+            dict incr demand $layer
+            if {[$box yMax] <= $spine_bottom || [$box yMin] >= $spine_top} { incr outside }
+        }
+    }
+
+    set supply {}
+    foreach layer_name [dict keys $demand] {
+        set layer [$tech findLayer $layer_name]
+        set taken {}
+        foreach net_name {VDD VSS} {
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+                    if {[$box xMin] <= $centre && [$box xMax] >= $centre} { lappend taken [list [$box yMin] [$box yMax]] }
+                }
+            }
+        }
+        set spacing [$layer getSpacing]
+        set half_width [expr {[$layer getWidth] / 2}]
+        set spine 0
+        set over_partitions 0
+        foreach y [[$block findTrackGrid $layer] getGridY] {
+            set blocked 0
+            foreach span $taken {
+                if {$y + $half_width + $spacing > [lindex $span 0] && $y - $half_width - $spacing < [lindex $span 1]} {
+                    set blocked 1
+                    break
+                }
+            }
+            if {$blocked} continue
+            if {$y > $spine_bottom && $y < $spine_top} {
+                incr spine
+            } elseif {$layer_name eq "M6"} {
+                incr over_partitions
+            }
+        }
+        dict set supply $layer_name [list $spine $over_partitions]
+    }
+
+    # The partitions' own M6 tracks are left out of the count over them.
+    set over_partitions [expr {[lindex [dict get $supply M6] 1] / 3}]
+    set report [open $file w]
+    set total_demand 0
+    set total_supply 0
+    dict for {layer count} $demand {
+        lassign [dict get $supply $layer] spine
+        set free [expr {$spine + ($layer eq "M6" ? $over_partitions : 0)}]
+        puts $report [format "%s: %5d nets cross the centre line, %5d free tracks (%d in the spine)" $layer $count $free $spine]
+        incr total_demand $count
+        incr total_supply $free
+    }
+    puts $report "guides outside the spine: $outside"
+    puts $report [format "total: %d nets on %d tracks, %.0f%% use" $total_demand $total_supply \
+        [expr {100.0 * $total_demand / $total_supply}]]
+    close $report
+    puts [read [open $file]]
 }
 
 # FLOORPLAN
 set site asap7sc7p5t
-set spine_height 81.0
+set spine_height 86.4 ;# puts the north partitions' free M6 tracks on the south ones' grid
 set channel_width 10.8
 set macro_halo 1.08
 set queue_row_grid 2.16
@@ -71,7 +242,27 @@ set scan_chains {
 set place_density 0.45
 set setup_margin 20
 
+# CLOCK TREE
+set clock_wire_layer M5
+set clock_gate_span 60.0 ;# registers of one clock gate copy lie within this width
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set queue_clock_buffer BUFx12_ASAP7_75t_L
+set partition_clock_buffer BUFx12_ASAP7_75t_L
+set partition_insertion {core_clk {slow 265.5 fast 149.5} ring_clk {slow 143.4 fast 74.8}} ;# until the report below exists
+set partition_insertion_report build/partition/reports/cts_clock.txt
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 6
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+set partition_m6_adjustment 0.67 ;# two of every three M6 tracks over a partition are its own
+set route_threads [expr {[info exists ::env(TOP_ROUTE_THREADS)] ? $::env(TOP_ROUTE_THREADS) : $threads}]
+set filler_cells {}
+foreach flavor {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$flavor }
+}

@@ -1,0 +1,42 @@
+source flow/top/settings.tcl
+set_thread_count $threads
+
+read_libraries {slow fast}
+read_db $build_dir/7_cts.odb
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set reports $build_dir/reports
+
+# GLOBAL ROUTE
+# After 20 rounds about 30 gcell edges still overflow, all in the first gcell row along the south edge where the
+# request and operand pins jog on M6 and M7 only, and 30 more rounds take 25 minutes to leave 15. Those few are left
+# to the detailed router.
+adjust_partition_m6
+global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/8_global_route_congestion.rpt \
+    -verbose
+write_db $build_dir/8_global_route.odb
+report_centre_cut $reports/8_global_route_centre_cut.rpt
+
+# TIMING
+# Repair with incremental rerouting ran for longer than a detailed route without finishing, so this stage only routes
+# and setup and hold stand as the clock tree stage left them.
+estimate_parasitics -global_routing
+report_clock_arrivals $reports/8_global_route_clock.rpt
+report_corner_slack
+report_tns
+
+# CONGESTION MAP
+set resolution [expr {[[[ord::get_db_block] getDieArea] dx] / double([[ord::get_db_block] getDbUnitsPerMicron]) / 1500}]
+proc draw {picture} {
+    gui::fit
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+    gui::set_heatmap Routing ShowLegend 1
+    save_image -resolution $::resolution $picture
+}
+gui::show "draw $build_dir/8_global_route_congestion.png" false
