@@ -160,3 +160,29 @@ named by their plusarg.
      - An update clears an underflow flag only where its chain bit is 1, and a
        new underflow at the same edge wins.
      - ``+test=ring``
+   * - DR-20
+     - With four atomic units a pair's shared unit sits beside one of its two
+       macros, so the other macro's read data and write data cross the pair. At
+       global route an operand net detoured 120 um round the pair and the atomic
+       path missed by 139 ps.
+     - medium
+     - Repair and incremental routing alternate until setup, hold and slew hold
+       (+20.9 ps). Facing each pair's pin edges into one shared channel would
+       shorten the path and is the next floorplan change if routing loses it.
+     - partition global route record, atomic path group in the timing reports
+   * - DR-21
+     - The abstract's M6 obstruction made the global router give M6 and M7 no
+       capacity over the partitions, so the 2,392 south-edge nets overflowed by
+       about 335,000 on M7.
+     - high
+     - The top routes globally against an abstract without the M6 bands, with
+       one M6 track in three declared free by a region adjustment, and puts the
+       bands back before detailed routing. The spine is 86.4 um so both rows'
+       free tracks share one grid.
+     - top global route record (overflow 31, centre cut 67%)
+   * - DR-22
+     - Queue macros on the centre line took M4 at the busiest cut, 9,457
+       horizontal overflow in the spine.
+     - medium
+     - The row of 16 upright queue macros leaves a 44.4 um gap at the centre cut.
+     - top global route record

@@ -724,7 +724,13 @@ Budgets
 
 The partition's clock insertion delay is a budget that the top's tree balances
 its own port registers to, so the 600 and 370 ps split holds on both sides of the
-boundary. Measured at first clock tree: see the run table.
+boundary.
+
+The partition's tree, built with clock wires estimated on M5, has a mean
+insertion delay of 265.5 ps at the slow corner and 149.5 ps at the fast one
+(placement parasitics, partition clock-tree record). The top balances its own
+port registers and each partition's clock pin to these figures. They will be
+replaced by the routed partition's figures once its final database exists.
 
 Verification
 ------------
