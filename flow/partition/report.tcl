@@ -1,17 +1,28 @@
 source flow/partition/settings.tcl
 source flow/partition/open.tcl
+source flow/partition/timing.tcl
 set mode $::env(REPORT_MODE)
-open_stage $build_dir/3_place.odb $mode
 set out $build_dir/reports
 file mkdir $out
 
-estimate_parasitics -placement
+# After routing the report takes both corners and the extracted parasitics, before it the placed estimate.
+if {[info exists ::env(REPORT_STAGE)] && $::env(REPORT_STAGE) eq "final"} {
+    set ::clock_tree_built 1
+    open_stage $build_dir/6_final.odb $mode 0 {slow fast}
+    foreach corner {slow fast} { read_spef -corner $corner $build_dir/6_final.spef }
+    read_constraints $mode
+    set mode final_$mode
+} else {
+    open_stage $build_dir/3_place.odb $mode
+    estimate_parasitics -placement
+}
 
 # SUMMARY
 report_worst_slack -max > $out/$mode.summary.txt
 report_tns >> $out/$mode.summary.txt
 report_worst_slack -min >> $out/$mode.summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/$mode.summary.txt
+if {[string match final_* $mode]} { report_corner_slack $out/$mode.slack.txt }
 
 # PATH GROUPS
 set macros [get_cells -filter "ref_name == $macro_master" *]

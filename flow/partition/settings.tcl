@@ -3,13 +3,17 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs {}
 set slow_libs {}
+set fast_libs {}
+set typical_libs {}
 foreach flavor {R L SL} {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
     set vt [dict get {R RVT L LVT SL SLVT} $flavor]
-    foreach group {AO INVBUF OA SIMPLE} {
-        lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+    foreach corner {slow fast typical} process {SS FF TT} {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+            lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$date.lib.gz
+        }
+        lappend ${corner}_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     }
-    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 set macro_master fakeram7_256x32
 set macro_lef $platform_dir/lef/$macro_master.lef
@@ -18,7 +22,7 @@ set macro_lib $platform_dir/lib/NLDM/$macro_master.lib
 set design lds_partition
 set build_dir build/partition
 set constraints_dir constraints
-set threads 6
+set threads 8
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # FLOORPLAN
@@ -57,7 +61,24 @@ set scan_chains {
 set place_density 0.55
 set setup_margin 20
 
+# CLOCK TREE
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_gate_balance 12
+set clock_gate_buffer BUFx2_ASAP7_75t_L
+set macro_clock_buffer BUFx12_ASAP7_75t_L
+set macro_clock_lead 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_margin 6
+
 # ROUTING
 set min_routing_layer M2
 set max_routing_layer M6
+# The M6 grid already lacks the free third and the strap tracks, so M6 keeps its full global-route capacity
+set routing_adjustment 0.1
 set min_clock_layer M4
+
+# FILL
+# Filler cells carry no metal but the rails, so they go in after routing without touching a wire.
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
