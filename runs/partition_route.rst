@@ -60,5 +60,19 @@ end-of-line keep-out, shorts and spacing on M2 to M4. Each late iteration takes 
 to 10 minutes with little parallel work, so the misses sit in few places. The
 cell area per 10 x 10 um bin is 58 to 74% in the port band (y 0 to 10 um) against
 40 to 50% in the channels, and the band's port buffers, port registers and 1,817
-pins are the likely place of the remaining M2 shorts. The run table gives the
-last figure reached.
+pins are the likely place of the remaining M2 shorts.
+
+The misses fell by only a fifth an iteration from the ninth on, so the run was
+stopped after the eleventh and the stage now ends after twelve iterations and
+leaves what remains in its DRC report. The first run with that cap was still
+routing when this record was written, so no routed database exists yet.
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     10      0      4      0      0      0
+   EOL                 46      0     12      0      6      0      0      0      0
+   Metal Spacing       22      0     36      0     11      0      0      0      0
+   Recheck             11      0      4      0      0      0      0      0      0
+   Short              150      5     19      0     20      0      1      1      1
+   eolKeepOut         171      0     42      0     36      0      0      0      3

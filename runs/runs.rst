@@ -93,7 +93,7 @@ run named in the last column is in this folder.
      - 14,329 core
      - ``partition_route.rst``
    * - partition
-     - detailed route, iteration 11 (running)
+     - detailed route, stopped after iteration 11
      - n/a
      - n/a
      - n/a

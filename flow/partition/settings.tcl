@@ -78,6 +78,8 @@ set max_routing_layer M6
 # The M6 grid already lacks the free third and the strap tracks, so M6 keeps its full global-route capacity
 set routing_adjustment 0.1
 set min_clock_layer M4
+# The router's misses stop falling after about a dozen rounds, so it stops there and leaves them reported
+set route_iterations 12
 
 # FILL
 # Filler cells carry no metal but the rails, so they go in after routing without touching a wire.

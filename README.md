@@ -45,7 +45,7 @@ Closed:
 These pass on every landing through `make check`: lock, design, bench, coverage and mutants at both levels, the four-state check, the partition through placement with its early sign-off, floorplan, scan and supply checks, and the top's early sign-off on its netlist.
 
 Open:
-- The partition is in detailed routing, with 611 router violations after the eleventh iteration, and has no GDS yet.
+- The partition's detailed route reached 611 router violations after eleven iterations. The stage now stops after twelve iterations, and its first run with that cap had not finished at this commit, so there is no partition GDS yet.
 - The top's detailed route has started, from a global route with 31 overflow and with setup and hold still unrepaired.
 - The full sign-off runs, IR drop, flat timing, the scan shift simulation on final netlists, and the hand-off views from routed databases all wait on those routes.
 - In `func` mode, the top's scan outputs carry the at-speed budget of the idle scan ports. The path from partition 3's last chain flop to the west edge misses it by 95.8 ps at global route.
