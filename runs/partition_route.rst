@@ -76,3 +76,12 @@ routing when this record was written, so no routed database exists yet.
    Recheck             11      0      4      0      0      0      0      0      0
    Short              150      5     19      0     20      0      1      1      1
    eolKeepOut         171      0     42      0     36      0      0      0      3
+
+Structure and crossings on the placed database
+----------------------------------------------
+
+A trial of signoff's size, structure and crossing checks on the placed database
+found the unread ``ring_update`` port (the partition's ring segment holds only
+status) and nine unlisted crossings, the BIST done and fail bits into the ring
+segment's synchronizers. Both are now listed in the partition's configuration, and
+the same checks then pass (size 31,329 synthesized cells).

@@ -67,3 +67,19 @@ stage. The worst setup path is partition 3's core chain to its scan output on th
 west edge, which only the at-speed budget of the idle scan ports makes a path.
 
 .. image:: lds_top_congestion.png
+
+Netlist names
+-------------
+
+A trial of signoff's structure and crossing checks on the clock-tree database
+stopped in the netlist reader:
+
+.. code-block:: text
+
+   ERROR: Cannot add cell `\partition_core_clk_east' because a signal with the same
+   name was already created
+
+The clock-tree stage named the west and east partition clock buffers after their
+output nets. The buffers are now ``partition_<clock>_<side>_buffer`` and the delay
+buffers' nets ``<clock>_delayed<n>``. The database being routed at this commit still
+has the old names, so the top's next run starts again from the clock tree.

@@ -81,3 +81,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bank_bist.bank_fail", "u_bank_bist.bist_done"]
+reason = "BIST done and the bank fail bits reach the ring segment through two-flop synchronizers"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ring_update"]
+reason = "the partition's ring segment holds only status, so an update changes nothing in it"

@@ -195,7 +195,7 @@ dict for {clock iterms} $partition_clocks {
     }
     dict for {side side_iterms} $sides {
         lassign [[lindex $side_iterms 0] getAvgXY] found side_x
-        set side_net [add_buffer $partition_clock_buffer partition_${clock}_$side $root_net partition_${clock}_$side \
+        set side_net [add_buffer $partition_clock_buffer partition_${clock}_${side}_buffer $root_net partition_${clock}_$side \
             $side_x [expr {$y + 1.0 * $dbu}]]
         foreach iterm $side_iterms {
             set inst [$iterm getInst]
@@ -234,7 +234,7 @@ foreach clock [dict keys $partition_clocks] {
         set added [expr {$round == 0 ? 1 : max(1, round(abs($late) / $step))}]
         for {set count 0} {$count < $added} {incr count} {
             insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $loads] \
-                -buffer_name ${clock}_delay$delay_count -net_name ${clock}_delay$delay_count
+                -buffer_name ${clock}_delay$delay_count -net_name ${clock}_delayed$delay_count
             incr delay_count
         }
         set previous $late
