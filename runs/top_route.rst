@@ -83,3 +83,8 @@ The clock-tree stage named the west and east partition clock buffers after their
 output nets. The buffers are now ``partition_<clock>_<side>_buffer`` and the delay
 buffers' nets ``<clock>_delayed<n>``. The database being routed at this commit still
 has the old names, so the top's next run starts again from the clock tree.
+
+On a copy of the clock-tree database with those four buffers renamed, signoff's
+structure check passed, and its crossing check passed once the configuration listed
+the two reset synchronizers, the status and toggle synchronizers and the held ring
+words qualified by the update toggle.

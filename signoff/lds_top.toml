@@ -72,3 +72,26 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and chains are stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.u_sync.meta"]
+reason = "asynchronous core reset from a pin, into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset.u_sync.meta"]
+reason = "asynchronous ring reset from a pin, into its two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bist_control.bist_done", "u_queue_bist.fail", "u_ring_head.bist_run_held", "u_ring_head.underflow_a", "u_ring_head.underflow_b", "u_ring_head.update_toggle", "u_ring_reset.u_sync.stable"]
+reason = "BIST status, underflow flags and the ring reset cross to the other clock through two-flop synchronizers; bist_run and the update toggle cross as levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_head.mode_held", "u_ring_head.watermark_a_held", "u_ring_head.watermark_b_held", "u_ring_head.clear_held"]
+reason = "held ring words, loaded into the core only after the synchronized update toggle has changed"
