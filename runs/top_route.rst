@@ -88,3 +88,14 @@ On a copy of the clock-tree database with those four buffers renamed, signoff's
 structure check passed, and its crossing check passed once the configuration listed
 the two reset synchronizers, the status and toggle synchronizers and the held ring
 words qualified by the update toggle.
+
+East column on the track grid
+-----------------------------
+
+The detailed router warned (DRT-0419) that the east partitions' M5 pins lie off the
+top's M5 tracks: the east column started at 183.06 um, 36 nm off the 48 nm grid. The
+floorplan now starts it on the next multiple of 0.432 um, the common multiple of the
+M3 and M5 pitches and the site width, at 183.168 um. A floorplan run of the changed
+script placed ``u_partition2`` and ``u_partition3`` there, with a 10.908 um channel
+and a 355.428 x 259.2 um die. The database being routed at this commit still has the
+old column.

@@ -17,7 +17,12 @@ proc microns {units} { return [expr {double($units) / $::dbu}] }
 set partition [[ord::get_db] findMaster $partition_master]
 set partition_width [microns [$partition getWidth]]
 set partition_height [microns [$partition getHeight]]
-set die_width [expr {2 * $partition_width + $channel_width}]
+# The east column starts on a common multiple of the M3 and M5 pitches and the site width (0.432 um), so the east
+# partitions' pins stay on the top's tracks; the channel grows from its setting by under 0.432 um.
+set column_grid 0.432
+set east_x [expr {ceil(($partition_width + $channel_width) / $column_grid - 1e-6) * $column_grid}]
+set channel_width [expr {$east_x - $partition_width}]
+set die_width [expr {$east_x + $partition_width}]
 set die_height [expr {2 * $partition_height + $spine_height}]
 set spine_bottom $partition_height
 set spine_top [expr {$partition_height + $spine_height}]
@@ -46,7 +51,7 @@ if {[llength $partitions] != 4} { error "found [llength $partitions] $partition_
 
 foreach entry $partitions {
     lassign $entry number inst
-    set x [expr {$number < 2 ? 0 : $partition_width + $channel_width}]
+    set x [expr {$number < 2 ? 0 : $east_x}]
     if {$number % 2} {
         place_macro -macro_name [$inst getName] -location [list $x $spine_top] -orientation R0 -exact
     } else {
