@@ -25,7 +25,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted, and n
 | Atomic units | 4 to 8 | 4 (peak 8 atomics a cycle) | `atomic_units.rst` |
 | SLVT share | <= 25% of cells | partition 7.5%, top 3.4% (placed) | `scripts/slvt_share.tcl` |
 | Partition outline | near 2:1 at 48% | core 170.10 x 84.24 um (2.02), die 172.26 x 86.40 um, 46.8% placed | `partition_place.rst` |
-| Top outline, channels | channels <= 12 um | die 355.32 x 259.20 um, channel 10.8 um, spine 86.4 um | `top_route.rst` |
+| Top outline, channels | channels <= 12 um | die 355.32 x 259.20 um, channel 10.8 um, spine 86.4 um in the database being routed; the floorplan script now gives 355.428 x 259.2 um and a 10.908 um channel | `top_route.rst`, 46ef6ef |
 | Pin sides | partition ports on the spine edge; top request and operand ports south, ring west | as required (floorplan check) | `make floorplan-check` |
 | Routing layers | partition M1 to M6 with a third of M6 free; top to M7; M8 and M9 power | as built; the free M6 third is left out of the partition's track grid | `partition_place.rst`, `top_route.rst` |
 | Static IR drop | partition 0.6%, top 1.8% at workload power | not measured yet (no full sign-off run) | |
@@ -46,7 +46,7 @@ These pass on every landing through `make check`: lock, design, bench, coverage 
 
 Open:
 - The partition's detailed route reached 611 router violations after eleven iterations. The stage now stops after twelve iterations, and its first run with that cap had not finished at this commit, so there is no partition GDS yet.
-- The top's detailed route has started, from a global route with 31 overflow and with setup and hold still unrepaired.
+- The top's detailed route has started, from a global route with 31 overflow and with setup and hold still unrepaired. The database being routed predates two script fixes (clock buffers named like their nets, and the east column 36 nm off the M5 tracks), so the top's next run starts again from its floorplan.
 - The full sign-off runs, IR drop, flat timing, the scan shift simulation on final netlists, and the hand-off views from routed databases all wait on those routes.
 - In `func` mode, the top's scan outputs carry the at-speed budget of the idle scan ports. The path from partition 3's last chain flop to the west edge misses it by 95.8 ps at global route.
 - `check_floorplan.tcl` on the top fails 42 items. The check cannot yet follow chains that pass through the top into the partitions, and it counts the partitions as queue macros.
