@@ -62,7 +62,8 @@ set_output_delay {*}$ring_outside -min 0 [get_ports ring_sdo]
 
 # SCAN
 # Chain 20 and the last chain of each partition are ring chains, the rest core chains.
-# The chains are idle at speed, so their ports take half a core period.
+# The tester drives and reads the core chains only in shift, at 100 MHz, so at speed their ports keep 200 ps outside.
+# The east partitions' pass-through chains cross the die from and to the west edge.
 set ring_chains {20 30 40 50 60}
 set core_scan_ports {}
 set ring_scan_ports {}
@@ -74,9 +75,9 @@ for {set chain 0} {$chain < 61} {incr chain} {
   }
 }
 
-set_input_delay {*}$core_outside -max 500 [get_ports -quiet $core_scan_ports -filter "direction == input"]
+set_input_delay {*}$core_outside -max 200 [get_ports -quiet $core_scan_ports -filter "direction == input"]
 set_input_delay {*}$core_outside -min 0 [get_ports -quiet $core_scan_ports -filter "direction == input"]
-set_output_delay {*}$core_outside -max 500 [get_ports -quiet $core_scan_ports -filter "direction == output"]
+set_output_delay {*}$core_outside -max 200 [get_ports -quiet $core_scan_ports -filter "direction == output"]
 set_output_delay {*}$core_outside -min 0 [get_ports -quiet $core_scan_ports -filter "direction == output"]
 
 set_input_delay {*}$ring_outside -max 5000 [get_ports -quiet $ring_scan_ports -filter "direction == input"]

@@ -186,3 +186,13 @@ named by their plusarg.
      - medium
      - The row of 16 upright queue macros leaves a 44.4 um gap at the centre cut.
      - top global route record
+   * - DR-23
+     - The core chains' scan ports held half a core period outside at speed,
+       so the east partitions' pass-through chains, which cross the die to
+       the west edge, missed setup by 96 ps at the scan output and 30 ps at
+       the scan input.
+     - low
+     - The tester drives and reads the core chains only in shift, so at speed
+       their ports keep 200 ps outside the top and the rest of the cycle for
+       the crossing. In shift every port keeps 5 ns.
+     - top timing reports, func and bist modes

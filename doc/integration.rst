@@ -93,6 +93,9 @@ BUFx2_ASAP7_75t_R driver and a 10 fF load.
    * - ``ring_*``
      - 5 ns
      - both ways, against ``ring_clk``
+   * - core chains' ``scan_in`` and ``scan_out`` at speed
+     - 200 ps
+     - both ways, against ``core_clk``; the tester uses them only in shift
    * - every port in scan shift
      - 5 ns
      - both ways, against the 100 MHz shift clock

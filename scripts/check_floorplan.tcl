@@ -17,11 +17,11 @@ proc microns {value} { return [format %.2f [expr {double($value) / $::dbu}]] }
 
 # UTILIZATION
 set cell_area 0.0
-set macros {}
+set blocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
-    if {[$master isBlock]} { lappend macros $inst }
+    if {[$master isBlock]} { lappend blocks $inst }
 }
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
@@ -37,9 +37,14 @@ report outline [expr {abs($aspect - $goal) <= $tolerance}] \
         $aspect $goal $tolerance [microns [$die dx]] [microns [$die dy]]]
 
 # MACROS
-set found [lmap inst $macros { if {[[$inst getMaster] getName] eq $target(macro_master)} { set inst } else continue }]
-report macro_count [expr {[llength $found] == $target(macro_count) && [llength $found] == [llength $macros]}] \
-    "[llength $found] $target(macro_master) of [llength $macros] macros (goal $target(macro_count))"
+set partition_master [expr {[info exists target(partition_master)] ? $target(partition_master) : ""}]
+set macros [lmap inst $blocks { if {[[$inst getMaster] getName] eq $target(macro_master)} { set inst } else continue }]
+set others [lmap inst $blocks {
+    if {[[$inst getMaster] getName] in [list $target(macro_master) $partition_master]} continue
+    set inst
+}]
+report macro_count [expr {[llength $macros] == $target(macro_count) && [llength $others] == 0}] \
+    "[llength $macros] $target(macro_master) of [expr {[llength $macros] + [llength $others]}] macros (goal $target(macro_count))"
 
 set halo [expr {round($target(macro_halo) * $dbu)}]
 foreach inst $macros {
@@ -64,13 +69,46 @@ foreach inst $macros {
     report macro_halo [expr {$intruders == 0}] "$name: $intruders cells within $target(macro_halo) um"
 }
 
+# PARTITIONS
+# Partitions 1 and 3 stand north of the spine at R0 and 0 and 2 south of it at MX. The west pair sits on the die's
+# west edge and the east pair flush with its east edge.
+if {$partition_master ne ""} {
+    set partitions [lmap inst $blocks { if {[[$inst getMaster] getName] eq $partition_master} { set inst } else continue }]
+    report partition_count [expr {[llength $partitions] == $target(partition_count)}] \
+        "[llength $partitions] $partition_master (goal $target(partition_count))"
+    foreach inst $partitions {
+        set name [$inst getName]
+        if {![regexp {u_partition([0-3])$} $name -> number]} {
+            report partition_place 0 "$name has no partition number"
+            continue
+        }
+        set master [$inst getMaster]
+        set x [expr {$number < 2 ? [$die xMin] : [$die xMax] - [$master getWidth]}]
+        set y [expr {$number % 2 ? [$die yMax] - [$master getHeight] : [$die yMin]}]
+        set orient [expr {$number % 2 ? "R0" : "MX"}]
+        set box [$inst getBBox]
+        set placed [expr {[$box xMin] == $x && [$box yMin] == $y && [$inst getOrient] eq $orient && [$inst isFixed]}]
+        report partition_place $placed "$name [$inst getOrient] at [microns [$box xMin]] [microns [$box yMin]],\
+            [$inst getPlacementStatus] (goal $orient at [microns $x] [microns $y])"
+    }
+}
+
 # PINS
-set edge [dict get [dict create south [list yMin [$die yMin]] north [list yMax [$die yMax]] \
-    west [list xMin [$die xMin]] east [list xMax [$die xMax]]] $target(pin_edge)]
-lassign $edge side position
+set edges [dict create south [list yMin [$die yMin]] north [list yMax [$die yMax]] \
+    west [list xMin [$die xMin]] east [list xMax [$die xMax]]]
+set side_pins [expr {[info exists target(side_pins)] ? $target(side_pins) : {}}]
 set misplaced {}
 set signal_pins 0
 foreach bterm [$block getBTerms] {
+    set edge $target(pin_edge)
+    set layers $target(pin_layers)
+    foreach pattern $side_pins {
+        if {[string match $pattern [$bterm getName]]} {
+            set edge $target(side_pin_edge)
+            set layers $target(side_pin_layers)
+        }
+    }
+    lassign [dict get $edges $edge] side position
     set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
     set pins [$bterm getBPins]
     if {![llength $pins]} { lappend misplaced "[$bterm getName] unplaced"; continue }
@@ -79,15 +117,18 @@ foreach bterm [$block getBTerms] {
             set layer [[$box getTechLayer] getName]
             if {$supply} {
                 if {$layer ne $target(supply_pin_layer)} { lappend misplaced "[$bterm getName] on $layer" }
-            } elseif {[$box $side] != $position || $layer ni $target(pin_layers)} {
+            } elseif {[$box $side] != $position || $layer ni $layers} {
                 lappend misplaced "[$bterm getName] on $layer at [microns [$box xMin]] [microns [$box yMin]]"
             }
         }
     }
     if {!$supply} { incr signal_pins }
 }
-report pins [expr {[llength $misplaced] == 0}] \
-    "$signal_pins signal pins, [llength $misplaced] off the $target(pin_edge) edge or layers $target(pin_layers) [lrange $misplaced 0 4]"
+set rule "the $target(pin_edge) edge or layers $target(pin_layers)"
+if {[llength $side_pins]} {
+    append rule " ($side_pins on the $target(side_pin_edge) edge, layers $target(side_pin_layers))"
+}
+report pins [expr {[llength $misplaced] == 0}] "$signal_pins signal pins, [llength $misplaced] off $rule [lrange $misplaced 0 4]"
 
 # SCAN CHAINS
 proc scan_loads {net} {
@@ -96,8 +137,9 @@ proc scan_loads {net} {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend loads $inst
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" || ([[$inst getMaster] isBlock] && [string match {scan_in\[*\]} $pin])} {
+            lappend loads $iterm
         } elseif {[regexp {^(BUF|INV|HB)} $master]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} { lappend loads {*}[scan_loads $out] }
@@ -120,23 +162,47 @@ proc scan_ports {net} {
 }
 
 set scan_flops 0
-foreach inst [$block getInsts] { if {[$inst findITerm SI] ne "NULL"} { incr scan_flops } }
+set block_inputs 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} { incr scan_flops }
+    if {![[$inst getMaster] isBlock]} continue
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[string match {scan_in\[*\]} [$mterm getName]]} { incr block_inputs }
+    }
+}
+
+# A chain that enters a hard block at scan_in[k] leaves it at scan_out[k]. The flops inside are counted by the
+# block's own check, so only the flops of this level on such a chain are counted here.
 set chained 0
 set chains [dict create]
+set crossed {}
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} continue
     set net [$bterm getNet]
     set length 0
     set clocks {}
+    set crossings {}
     set last ""
     set end ""
     while {$net ne "NULL" && $length <= $scan_flops} {
         set loads [scan_loads $net]
         if {[llength $loads] != 1} break
-        set last [lindex $loads 0]
-        lappend clocks [scan_clock_port [$last findITerm CLK]]
-        incr length
-        set net [[$last findITerm QN] getNet]
+        set load [lindex $loads 0]
+        set inst [$load getInst]
+        set pin [[$load getMTerm] getName]
+        if {$pin eq "SI"} {
+            set last $inst
+            lappend clocks [scan_clock_port [$inst findITerm CLK]]
+            incr length
+            set net [[$inst findITerm QN] getNet]
+        } else {
+            set crossing "[$inst getName]/$pin"
+            set out [$inst findITerm [string map {scan_in scan_out} $pin]]
+            if {$crossing in $crossings || $out eq "NULL"} break
+            lappend crossings $crossing
+            set last ""
+            set net [$out getNet]
+        }
         if {$net eq "NULL"} break
         set end [lsearch -inline [scan_ports $net] scan_out*]
         if {$end ne ""} break
@@ -148,13 +214,27 @@ foreach bterm [$block getBTerms] {
         if {$driver ne "NULL" && [[$driver getInst] findITerm SI] ne "NULL" &&
             [scan_clock_port [[$driver getInst] findITerm CLK]] ne [lindex $clocks 0]} { set first_stage 1 }
     }
-    set passed [expr {$end eq "scan_out\[$index\]" && [llength $clocks] == 1 && $length <= $target(chain_max) && !$first_stage}]
-    report scan_chain $passed "scan_in\[$index\] -> [expr {$end eq {} ? {no output} : $end}], $length flops on [join $clocks {, }], ends on a synchronizer $first_stage"
-    if {$passed} { dict incr chains [lindex $clocks 0]; incr chained $length }
+    set output [expr {$end eq {} ? {no output} : $end}]
+    if {[llength $crossings]} {
+        set passed [expr {$end eq "scan_out\[$index\]" && [llength $clocks] <= 1 && $length <= $target(chain_max) && !$first_stage}]
+        set domain [expr {[llength $clocks] ? " on [join $clocks {, }]" : ""}]
+        report scan_through $passed "scan_in\[$index\] -> $output through [join $crossings {, }],\
+            $length own flops$domain, ends on a synchronizer $first_stage"
+        if {$passed} { lappend crossed {*}$crossings; incr chained $length }
+    } else {
+        set passed [expr {$end eq "scan_out\[$index\]" && [llength $clocks] == 1 && $length <= $target(chain_max) && !$first_stage}]
+        report scan_chain $passed "scan_in\[$index\] -> $output, $length flops on [join $clocks {, }], ends on a synchronizer $first_stage"
+        if {$passed} { dict incr chains [lindex $clocks 0]; incr chained $length }
+    }
 }
 foreach {clock count} $target(scan_chains) {
     set have [expr {[dict exists $chains $clock] ? [dict get $chains $clock] : 0}]
     report scan_count [expr {$have == $count}] "$have good chains on $clock (goal $count)"
+}
+if {$block_inputs} {
+    set distinct [llength [lsort -unique $crossed]]
+    report scan_count [expr {[llength $crossed] == $block_inputs && $distinct == $block_inputs}] \
+        "$distinct of $block_inputs hard block scan inputs on good chains, [llength $crossed] crossings"
 }
 report scan_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on good chains"
 

@@ -27,12 +27,13 @@ modes = ["func", "bist"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# Core chains' scan ports hold the at-speed budget of the other core ports outside shift
+# The tester drives and reads the core chains only in shift, so at speed their ports keep 0.2 ns outside and the
+# east partitions' pass-through chains can cross the die to the west edge
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
 
 # In scan shift every port carries 5 ns
 [[timing.port]]

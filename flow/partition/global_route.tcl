@@ -6,6 +6,21 @@ open_stage $build_dir/4_cts.odb func 1 {slow fast}
 set out $build_dir/reports
 file mkdir $out
 
+# PIN ACCESS ROOM
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+lassign [lmap value $padded_region { expr {round($value * $dbu)} }] left bottom right top
+set padded {}
+foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
+    lassign [$inst getLocation] x y
+    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} { lappend padded $cell }
+}
+set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
+detailed_placement
+puts "[llength $padded] cells padded"
+
 # GLOBAL ROUTE
 set_global_routing_layer_adjustment $min_routing_layer-M5 $routing_adjustment
 set_global_routing_layer_adjustment $max_routing_layer 0

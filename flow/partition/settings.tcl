@@ -73,6 +73,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set hold_margin 6
 
 # ROUTING
+# The bank and return crossbars meet south of the two middle macro pairs, where an unpadded route left over a
+# thousand markers in a 10 um square. Cells in this box (um) get padding on both sides before global routing.
+set padded_region {50 0 100 45}
+set padding_sites 1
 set min_routing_layer M2
 set max_routing_layer M6
 # The M6 grid already lacks the free third and the strap tracks, so M6 keeps its full global-route capacity
@@ -82,5 +86,7 @@ set min_clock_layer M4
 set route_iterations 12
 
 # FILL
-# Filler cells carry no metal but the rails, so they go in after routing without touching a wire.
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Filler cells carry no metal but the rails, so they go in after routing without touching a wire. Each threshold
+# flavour has its own, because a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach flavor {R L SL} { lappend fill_cells FILLER_ASAP7_75t_$flavor FILLERxp5_ASAP7_75t_$flavor }

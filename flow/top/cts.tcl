@@ -248,6 +248,8 @@ read_constraints func
 report_clock_arrivals $build_dir/reports/7_cts_clock_before_repair.rpt
 
 # REPAIR
+# The clock gate copies stretch each gate's enable net over the spine, and placement's repair saw only the first gate.
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0

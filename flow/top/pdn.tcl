@@ -117,13 +117,24 @@ add_pdn_connect -grid partition -layers {M7 M8}
 
 pdngen
 
-# pdngen also makes pins of the rails and straps that reach the die edge, on every layer. Supply enters only at the
-# bumps, so those pins are removed and the M9 straps stay the only supply pins.
+# pdngen makes one pin of each net from all its rails and straps that reach the die edge, on every layer. Supply
+# enters only at the bumps, so the pin is made again from its M9 shapes alone.
 foreach net_name {VDD VSS} {
-    foreach bpin [[$block findBTerm $net_name] getBPins] {
-        set layers [lsort -unique [lmap box [$bpin getBoxes] {[$box getTechLayer] getName}]]
-        if {$layers ne "M9"} { odb::dbBPin_destroy $bpin }
+    set bterm [$block findBTerm $net_name]
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getName] eq "M9"} {
+                lappend shapes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        odb::dbBPin_destroy $bpin
     }
+    if {![llength $shapes]} { error "no M9 shape of $net_name reaches the die edge" }
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes { odb::dbBox_create $bpin {*}$shape }
+    $bpin setPlacementStatus FIRM
+    puts "$net_name pin: [llength $shapes] M9 shapes"
 }
 
 write_db $build_dir/3_pdn.odb

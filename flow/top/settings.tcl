@@ -240,7 +240,7 @@ set scan_chains {
 
 # PLACEMENT
 set place_density 0.45
-set setup_margin 20
+set setup_margin 40 ;# global routing costs the long spine nets about this much against placement estimates
 
 # CLOCK TREE
 set clock_wire_layer M5
@@ -251,7 +251,9 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set queue_clock_buffer BUFx12_ASAP7_75t_L
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set partition_insertion {core_clk {slow 265.5 fast 149.5} ring_clk {slow 143.4 fast 74.8}} ;# until the report below exists
-set partition_insertion_report build/partition/reports/cts_clock.txt
+# The routed partition's arrivals replace the clock tree stage's, which ran about 40 ps apart from routed figures.
+set partition_insertion_report build/partition/reports/final_clock.txt
+if {![file exists $partition_insertion_report]} { set partition_insertion_report build/partition/reports/cts_clock.txt }
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 6
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
@@ -261,6 +263,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set partition_m6_adjustment 0.67 ;# two of every three M6 tracks over a partition are its own
+set route_iterations 20
 set route_threads [expr {[info exists ::env(TOP_ROUTE_THREADS)] ? $::env(TOP_ROUTE_THREADS) : $threads}]
 set filler_cells {}
 foreach flavor {R L SL} {

@@ -12,3 +12,8 @@ set target(scan_chains) {core_clk 20 ring_clk 1}
 set target(chain_max) 400
 set target(settings) flow/top/settings.tcl
 set target(max_routing_layer) M7
+set target(side_pins) {ring_* scan_*}
+set target(side_pin_edge) west
+set target(side_pin_layers) {M4}
+set target(partition_master) lds_partition
+set target(partition_count) 4
