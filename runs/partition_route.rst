@@ -85,3 +85,50 @@ found the unread ``ring_update`` port (the partition's ring segment holds only
 status) and nine unlisted crossings, the BIST done and fail bits into the ring
 segment's synchronizers. Both are now listed in the partition's configuration, and
 the same checks then pass (size 31,329 synthesized cells).
+
+Detailed route with padded crossbar cells
+-----------------------------------------
+
+For this run the cells in the box x 50 to 100 um, y 0 to 45 um got one site of
+padding on each side before global routing (9,674 cells), to give the router
+more room where the bank and return crossbars meet. The router's violations by
+iteration were:
+
+.. code-block:: text
+
+   31,919  14,519  13,186  5,561  4,144  3,624  3,336  2,900  2,518  2,287  1,972  1,567  1,305
+
+The run without padding had 1,069 after the ninth iteration and 611 after the
+eleventh, so the padding made the route worse (2,287 after the ninth) and is a
+step back. The misses after the twelfth iteration sit in one column, x 64 to
+76 um and y 0 to 40 um, south of the second macro pair, mostly on M2:
+
+.. code-block:: text
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl            0      0      0     36      0      9      0      3      0
+   EOL                 81      0     26      0     34      0      2      0      2
+   Metal Spacing       34      0     65      0     26      0      1      0      2
+   Short              246      8     57      1     62      1      5      0      3
+   eolKeepOut         279      0     91      0    177      0     18      0      6
+
+The cell area there is 49% of the area (475 um2 in 24 x 40 um), about the
+average, so the column is short of routing tracks rather than of placement room:
+it is where the crossbar wires of all eight banks converge. The global router,
+at a layer adjustment of 0.1 on M2 to M5, shows no overflow there, so its
+congestion map does not predict the miss. A trial placement at a density of 0.50
+with the placer's routability mode judging congestion at an adjustment of 0.3
+gave the same dark column in the congestion map (440 mm of wire against 434) and
+was not routed.
+
+Timing after the route, from extracted parasitics (final stage):
+
+.. code-block:: text
+
+   setup -58.7 ps (u_bank0.atomic_operand1[18]), TNS -773.9 ps
+   hold  -9.0 ps
+   core_clk mean 279.9 ps slow / 158.1 fast, registers 252.4 to 367.1 ps slow,
+   port registers -15.0/+22.6 ps slow, -9.7/+20.0 fast of the mean
+
+The routed insertion delay is 14.4 ps (slow) and 8.6 ps (fast) over the clock
+tree stage's figure, which the top balanced to.

@@ -99,3 +99,56 @@ M3 and M5 pitches and the site width, at 183.168 um. A floorplan run of the chan
 script placed ``u_partition2`` and ``u_partition3`` there, with a 10.908 um channel
 and a 355.428 x 259.2 um die. The database being routed at this commit still has the
 old column.
+
+Clock gate enables and scan ports at the clock tree stage
+---------------------------------------------------------
+
+The first run of the top against the partition's clock-tree abstract missed setup
+by 207.9 ps at global route on an enable of a clock gate copy:
+
+.. code-block:: text
+
+   place14925/Y (BUFx2)   ->  _29895_/Y (INVx3_ASAP7_75t_SL)  9 loads  87.0 fF
+   u_issue.u_load_gate.u_icg_copy5/ENA  slew 673.5 ps  wire 216.5 ps  slack -207.9 ps
+
+The clock gate copies are made after placement, so each enable net was stretched
+over the spine after placement's repair had buffered it. The clock tree stage
+now runs repair_design after the copies: it found 158 slew violations and
+inserted 723 buffers on 158 nets. Its setup margin went from 20 to 40 ps.
+
+The worst paths at the clock tree stage were also partition 2's core chain
+inputs (-30.1 ps) and, at global route, partition 3's chain outputs (-95.8 ps
+before). The core chains' ports now keep 200 ps outside the top at speed, since
+the tester uses them only in shift (DR-23).
+
+Reference pin after global route
+--------------------------------
+
+The port budgets count from a reference register chosen when the SDC is read.
+The global route stage read the SDC with placement parasitics and then estimated
+global-route parasitics, so the reference register sat 70 ps late and every
+input path looked 70 ps worse (-122.7 ps, TNS -37.6 ns over 745 endpoints). The
+stage now reads the SDC again after the estimate:
+
+.. code-block:: text
+
+   before   setup -122.7 ps  TNS -37,591.5 ps  745 endpoints
+   after    setup  -89.4 ps  TNS -18,906.8 ps  560 endpoints
+            hold   -46.0 ps slow (u_req_buffer.slot0_data0[257]), -46.2 ps fast
+
+The worst path is the request valid into the second pair's enables, where a
+BUFx24 drives 75 loads along the spine and the last AOI21 takes 271 ps. Setup
+and hold repair on global-route parasitics ran for 25 minutes at the top without
+finishing its first pass and was stopped, so the top repairs on its routed
+database (ECO stage) instead. Overflow after 20 rounds was 55 on M6, and the
+centre cut carried 3,815 nets on 5,650 tracks (68%).
+
+Supply pins
+-----------
+
+The top's database had no VDD or VSS pin. pdngen makes one pin of each net from
+the shapes of every layer that reach the die edge, and the stage dropped every
+pin that was not M9 alone, so it dropped both. The pin is now made again from
+its 29 M9 shapes. The top's floorplan check found it once it followed the
+pass-through chains (it had failed 42 items before, 40 of them chains through the
+partitions and one the partitions counted as queue macros).
