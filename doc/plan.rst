@@ -728,9 +728,12 @@ boundary.
 
 The partition's tree, built with clock wires estimated on M5, has a mean
 insertion delay of 265.5 ps at the slow corner and 149.5 ps at the fast one
-(placement parasitics, partition clock-tree record). The top balances its own
-port registers and each partition's clock pin to these figures. They will be
-replaced by the routed partition's figures once its final database exists.
+(placement parasitics, partition clock-tree record). Routed and extracted, the
+same tree measures 279.9 ps and 158.1 ps (partition route record). The top's
+clock tree stage reads the routed figures from the partition's final report when
+it exists, and the clock-tree figures otherwise. The top routed at this time was
+balanced to the clock-tree figures, so its partitions' registers are clocked
+about 14 ps (slow) and 9 ps (fast) later than its own.
 
 Verification
 ------------

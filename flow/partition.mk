@@ -78,13 +78,8 @@ $(PARTITION_BUILD)/5_1_grt.odb: $(PARTITION_BUILD)/4_cts.odb flow/partition/glob
 $(PARTITION_BUILD)/5_2_route.odb: $(PARTITION_BUILD)/5_1_grt.odb flow/partition/detail_route.tcl $(PARTITION_FLOW)
 	$(PARTITION_STAGE) flow/partition/detail_route.tcl
 
-# ROUTED REPAIR
-$(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/eco.tcl flow/common/eco.tcl \
-		flow/partition/timing.tcl flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
-	$(PARTITION_STAGE) flow/partition/eco.tcl
-
 # FILL AND LAYOUT
-$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_3_eco.odb flow/partition/final.tcl flow/partition/timing.tcl \
+$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/final.tcl flow/partition/timing.tcl \
 		flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
 	$(PARTITION_STAGE) flow/partition/final.tcl
 

@@ -152,3 +152,24 @@ pin that was not M9 alone, so it dropped both. The pin is now made again from
 its 29 M9 shapes. The top's floorplan check found it once it followed the
 pass-through chains (it had failed 42 items before, 40 of them chains through the
 partitions and one the partitions counted as queue macros).
+
+Detailed route
+--------------
+
+The router's first pass over the top left 54,728 markers, spread over every
+layer and led by M2:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    745      0    703      0    383      0    936      0
+   EOL                  0   2210      0   1165      0    693      0    211      0    136      0     28
+   Metal Spacing       26   1408      0   2374      0   1370      0    281      0   3103      0    267
+   Short                0   6924    506   2673     68   2784     96    793     55   1788     56    470
+   eolKeepOut           0   9111      0   3784      0   3885      0    945      0    673      0    162
+
+The pass took 33.5 minutes at four threads and 32 minutes at ten (on seven
+cores), and the second pass had reached 30% with 47,786 markers after ten
+minutes. At that rate the stage would not have ended in the time left for
+sign-off, so the route now stops after its first pass and the top goes to sign-off
+with what that pass leaves.

@@ -84,7 +84,6 @@ set routing_adjustment 0.1
 set min_clock_layer M4
 # The router's misses stop falling after about a dozen rounds, so it stops there and leaves them reported
 set route_iterations 12
-set eco_route_iterations 6
 
 # FILL
 # Filler cells carry no metal but the rails, so they go in after routing without touching a wire. Each threshold
