@@ -20,6 +20,7 @@ set cell_area 0.0
 set blocks {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} continue
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
     if {[$master isBlock]} { lappend blocks $inst }
 }
