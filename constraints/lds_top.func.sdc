@@ -11,8 +11,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # Scan enable is low in functional operation, so the scan inputs of the flops and the clock gates' test enables are off.
 set_case_analysis 0 [get_ports scan_en]
 # The BIST state register is clear in functional operation, so the queue macros take the functional write and read
-# legs of their input muxes. Its flop holds the inverse on QN.
-set_case_analysis 1 [get_pins u_bist_control.bist_run*/QN]
+# legs of their input muxes. Its flop holds the inverse on QN. The BIST mode sets bist_run_qn to 0 before it reads
+# this file, because the port delays below take their reference register under the mode's case analysis.
+if {![info exists bist_run_qn]} { set bist_run_qn 1 }
+set_case_analysis $bist_run_qn [get_pins u_bist_control.bist_run*/QN]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

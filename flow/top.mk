@@ -101,6 +101,10 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/klayout.lyt
 		-rd in_files="$(TOP_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(TOP_BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1
 
+# PICTURE
+$(TOP_BUILD)/lds_top_layout.png: $(TOP_BUILD)/6_final.odb flow/top/picture.tcl
+	$(TOP_STAGE_ENV) $(TOP_OPENROAD) flow/top/picture.tcl > $(TOP_BUILD)/logs/picture.log 2>&1
+
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
 top-scan: $(TOP_BUILD)/4_scan.odb
@@ -108,7 +112,7 @@ top-place: $(TOP_BUILD)/6_detail_place.odb
 top-cts: $(TOP_BUILD)/7_cts.odb
 top-route: $(TOP_BUILD)/9_detail_route.odb
 top-final: $(TOP_BUILD)/6_final.gds
-top: top-final
+top: top-final $(TOP_BUILD)/lds_top_layout.png
 
 # REPORTS
 TOP_MODES := func bist shift

@@ -92,7 +92,7 @@ Detailed route with padded crossbar cells
 For this run the cells in the box x 50 to 100 um, y 0 to 45 um got one site of
 padding on each side before global routing (9,674 cells), to give the router
 more room where the bank and return crossbars meet. The router's violations by
-iteration were:
+iteration (0 to 12) were:
 
 .. code-block:: text
 
@@ -100,7 +100,7 @@ iteration were:
 
 The run without padding had 1,069 after the ninth iteration and 611 after the
 eleventh, so the padding made the route worse (2,287 after the ninth) and is a
-step back. The misses after the twelfth iteration sit in one column, x 64 to
+step back. The misses after iteration 12 sit in one column, x 64 to
 76 um and y 0 to 40 um, south of the second macro pair, mostly on M2:
 
 .. code-block:: text
@@ -132,3 +132,28 @@ Timing after the route, from extracted parasitics (final stage):
 
 The routed insertion delay is 14.4 ps (slow) and 8.6 ps (fast) over the clock
 tree stage's figure, which the top balanced to.
+
+Repair on the routed database
+-----------------------------
+
+A repair stage on the routed database (repair_design, setup and hold on
+extracted parasitics, new and resized cells legalized with the rest locked, the
+wires of changed nets destroyed, then the detailed router) was tried three ways
+and withdrawn:
+
+.. code-block:: text
+
+   incremental global route started before the repair:
+     Error: net3142 9 pin not visited #guides = 203        (9,509 nets)
+     Error: checkConnectivity break, net _00000_            (signal 11 in the detailed router)
+   no global route before the repair:
+     grt::GlobalRouter::addDirtyNet  <- odb::dbInst::swapMaster  (signal 11 in repair_timing)
+   incremental start, then a full global route for new guides:
+     the same pin-not-visited errors and signal 11
+
+The repair itself took 104 cells (26 slew, 33 setup and 59 hold endpoints) and
+brought setup to +1.2 ps and hold to +6.1 ps on the extracted parasitics before
+the router stopped. The detailed route stage saves the router's updated guides
+(``-save_guide_updates``), and the global router reads those back as degenerate
+boxes (``Error2: bp.y() >= ep.y()``), which is the likely cause. The next route
+should keep the global router's own guides so that the repair can follow it.

@@ -18,3 +18,22 @@ lds_partition,setup_slack_ns,-0.058663
 lds_partition,synth_cells,31329
 lds_partition,timed_endpoints,19532
 lds_partition,wire_length_um,379088
+lds_top,bench_atomics_per_cycle,16
+lds_top,bench_pop_latency_cycles,2
+lds_top,bench_power_window_end_ns,2585
+lds_top,bench_power_window_start_ns,2477.8
+lds_top,bench_read_dwords_per_cycle,16
+lds_top,bench_request_latency_cycles,8
+lds_top,cell_area_um2,5670.99
+lds_top,core_area_um2,92126.9
+lds_top,die_area_um2,92126.9
+lds_top,excepted_endpoints,252
+lds_top,exceptions,16
+lds_top,hold_slack_ns,-0.05664
+lds_top,max_delays_ns,11
+lds_top,period_ns,1
+lds_top,power_mw,369.627
+lds_top,setup_slack_ns,-0.866111
+lds_top,synth_cells,27541
+lds_top,timed_endpoints,54820
+lds_top,wire_length_um,1.3325e+06

@@ -104,7 +104,7 @@ read_verilog $top_netlist
 link_design lds_top
 
 # PARASITICS
-set partitions [get_cells -quiet u_partition*]
+set partitions [get_cells -quiet -filter "ref_name == lds_partition" *]
 if {[llength $partitions] != 4} { error "lds_top holds [llength $partitions] partitions, not 4" }
 read_spef $top_spef
 foreach instance $partitions {

@@ -263,7 +263,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set partition_m6_adjustment 0.67 ;# two of every three M6 tracks over a partition are its own
-set route_iterations 1 ;# the first pass takes 30 minutes at ten threads and each later one as long
+set route_iterations 1 ;# two passes, counted from 0; the first takes 30 minutes at ten threads
 set route_threads [expr {[info exists ::env(TOP_ROUTE_THREADS)] ? $::env(TOP_ROUTE_THREADS) : $threads}]
 set filler_cells {}
 foreach flavor {R L SL} {
