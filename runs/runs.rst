@@ -128,3 +128,84 @@ run named in the last column is in this folder.
      - n/a
      - 92,099 die
      - ``top_route.rst``
+   * - partition
+     - detailed route, crossbar cells padded, 13 iterations
+     - -58.7
+     - -773.9
+     - -9.0 (fast)
+     - 0
+     - 1,305
+     - 4,132 cells
+     - ``partition_route.rst``
+   * - partition
+     - placement at density 0.50, routability at 0.3, global route (trial, not routed)
+     - +20.0
+     - 0
+     - +6.1
+     - 0
+     - n/a
+     - n/a
+     - ``partition_route.rst``
+   * - partition
+     - repair on the routed database (three tries, router stopped)
+     - +1.2 (repaired, never routed)
+     - 0
+     - +6.1
+     - n/a
+     - n/a
+     - n/a
+     - ``partition_route.rst``
+   * - partition
+     - full sign-off, SIGNOFF FAIL (7 checks)
+     - -58.7
+     - -745
+     - -9.0 (FF)
+     - n/a
+     - 1,305
+     - 14,883 die
+     - ``partition_route.rst``, ``signoff.csv``
+   * - top
+     - clock tree with repair_design after the gate copies, margin 40
+     - -18.4
+     - -319.4
+     - +3.4
+     - n/a
+     - n/a
+     - 92,127 die
+     - ``top_route.rst``
+   * - top
+     - global route, SDC read again after the estimate
+     - -89.4
+     - -18,906.8
+     - -46.2
+     - 55
+     - n/a
+     - 92,127 die
+     - ``top_route.rst``
+   * - top
+     - detailed route, iterations 0 and 1
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 30,698
+     - 92,127 die
+     - ``top_route.rst``
+   * - top
+     - full sign-off, SIGNOFF FAIL (10 checks)
+     - -176.1
+     - -55,510
+     - -56.6 (FF)
+     - n/a
+     - 30,698
+     - 92,127 die
+     - ``top_route.rst``, ``signoff.csv``
+   * - both
+     - flat timing, func SS / FF
+     - -396.2
+     - -66,460.4
+     - -68.7 (SS)
+     - n/a
+     - n/a
+     - n/a
+     - ``top_route.rst``

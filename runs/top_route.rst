@@ -173,3 +173,44 @@ cores), and the second pass had reached 30% with 47,786 markers after ten
 minutes. At that rate the stage would not have ended in the time left for
 sign-off, so the route now stops after its first pass and the top goes to sign-off
 with what that pass leaves.
+
+Sign-off and flat timing
+------------------------
+
+The first full sign-off run of the top (recorded in ``runs/signoff.csv``) ends in
+SIGNOFF FAIL with 19 checks passed, among them the bench and gate-level runs on the
+final netlists (22 of 22), equivalence, crossings, mutants, coverage and power.
+The misses are listed one a row in ``signoff/pending``. Timing at the top level,
+with the partitions by their Liberty views:
+
+.. code-block:: text
+
+   func  SS setup -176.1 ps (771 endpoints)  hold -44.9 ps
+   func  FF setup  -32.4 ps                  hold -56.6 ps (685 endpoints)
+   bist  SS setup -866.1 ps (queue BIST pattern into the 512 write-data registers)
+   IR    VDD 4.69%, VSS 5.18% at 369.6 mW
+
+The run also found the BIST mode's ports untimed (``sdc``): that mode read the
+functional constraints and only then changed the BIST state's case analysis, so
+the port delays' reference register had no clock. The BIST constraints now set
+it first.
+
+Flat timing across both netlists (``make flat-timing``, top and partition SPEF
+from the two sign-off runs, each partition copy by ``-path``), in ps:
+
+.. code-block:: text
+
+   mode   corner    setup WNS    setup TNS     hold WNS     hold TNS
+   func   SS           -396.2     -66460.4        -68.7      -2053.1
+   shift  SS           3900.5          0.0        -68.7      -2053.1
+   bist   SS           -866.1    -235625.5        -75.9      -1346.6
+   func   FF            -21.1       -145.5        -56.6      -9095.2
+   shift  FF           4143.3          0.0        -56.6      -9362.9
+   bist   FF            -17.5        -90.0        -39.5      -2167.4
+
+The flat worst path is worse than either level alone: the issue stage's data bit
+447 leaves an INVx4 that drives 92.7 fF to all four partitions, and the slow
+edge reaches a hold buffer at partition 0's input 1,075 ps later (-396.2 ps). The
+partition's Liberty view does not show this at the top, because the slew on that
+net lies far outside the view's tables. The long top nets were never repaired
+after routing (1,487 slew misses), and this is the largest of them.
