@@ -30,17 +30,50 @@ if {$corner eq ""} {
     if {![regexp -start $obstruction -indices {LAYER M6 ;\n\s*RECT\s+(\S+) \S+ (\S+) \S+ ;\n} $text whole left right]} {
         error "no M6 obstruction in the abstract"
     }
-    set left [string range $text {*}$left]
-    set right [string range $text {*}$right]
+    set left [expr {round([string range $text {*}$left] * $dbu)}]
+    set right [expr {round([string range $text {*}$right] * $dbu)}]
+
+    # The top lands its via stacks on the M6 supply pins, so the bands leave them and their spacing open.
+    set spacing [$m6 getSpacing]
+    set pins {}
+    foreach net_name {VDD VSS} {
+        foreach bpin [[$block findBTerm $net_name] getBPins] {
+            foreach box [$bpin getBoxes] {
+                if {[$box getTechLayer] ne $m6} continue
+                lappend pins [list [expr {[$box xMin] - $spacing}] [$box yMin] [expr {[$box xMax] + $spacing}] [$box yMax]]
+            }
+        }
+    }
     set rectangles "LAYER M6 ;\n"
+    set pieces 0
     foreach band $bands {
-        append rectangles [format "     RECT  %s %.3f %s %.3f ;\n" $left [expr {([lindex $band 0] - $half_width) / double($dbu)}] \
-            $right [expr {([lindex $band 1] + $half_width) / double($dbu)}]]
+        set bottom [expr {[lindex $band 0] - $half_width}]
+        set top [expr {[lindex $band 1] + $half_width}]
+        set cuts {}
+        foreach pin $pins {
+            lassign $pin x0 y0 x1 y1
+            if {$y1 > $bottom && $y0 < $top} { lappend cuts [list $x0 $x1] }
+        }
+        set x $left
+        foreach cut [lsort -integer -index 0 $cuts] {
+            lassign $cut x0 x1
+            if {$x0 > $x} {
+                append rectangles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {$x / double($dbu)}] \
+                    [expr {$bottom / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$top / double($dbu)}]]
+                incr pieces
+            }
+            set x [expr {max($x, $x1)}]
+        }
+        if {$x < $right} {
+            append rectangles [format "     RECT  %.3f %.3f %.3f %.3f ;\n" [expr {$x / double($dbu)}] \
+                [expr {$bottom / double($dbu)}] [expr {$right / double($dbu)}] [expr {$top / double($dbu)}]]
+            incr pieces
+        }
     }
     set channel [open $views/lds_partition.lef w]
     puts -nonewline $channel [string replace $text {*}$whole $rectangles]
     close $channel
-    puts "M6 obstruction: [llength $bands] bands"
+    puts "M6 obstruction: [llength $bands] bands in $pieces pieces, [llength $pins] supply pin shapes left open"
 } else {
     # TIMING MODEL
     set_thread_count $threads
