@@ -214,3 +214,15 @@ edge reaches a hold buffer at partition 0's input 1,075 ps later (-396.2 ps). Th
 partition's Liberty view does not show this at the top, because the slew on that
 net lies far outside the view's tables. The long top nets were never repaired
 after routing (1,487 slew misses), and this is the largest of them.
+
+A partial run with the corrected BIST constraints (``sdc``, ``slack`` and
+``exceptions`` only) passes ``sdc`` 30 of 30 and times 12,202 BIST endpoints
+against 9,716 before, the ports among them; BIST setup stays at -866.1 ps.
+
+Most of the routing check's 6,880 shorts pair a supply net with a partition's M6
+obstruction, at the partition's supply pins (``VDD to the obstruction of
+u_partition0 on M6 at 6.250 0.598 um``). Every one of the 1,471 M6 supply pin
+shapes lay under one of the abstract's M6 bands, so the top's via stacks onto them
+touched the obstruction. The partition's views now split each band round the pins
+and their spacing. The check reads the obstruction of the abstract that the top
+database was built with, so the count stays until the top is rebuilt.
