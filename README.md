@@ -44,16 +44,20 @@ Closed:
 - The self-checking bench with eleven runs, which passes on RTL and on both levels' final netlists, and whose figures meet the throughput and latency goals.
 - The constraints by mode, scan chains, clock trees, power grids and GDS at both levels, and the hand-off views of the partition.
 
-These pass on every landing through `make check`: lock, design, bench, coverage and mutants at both levels, the four-state check, the partition through placement with its early sign-off, floorplan, scan and supply checks, and the top's early sign-off on its netlist.
+These pass on every landing through `make check` (11 min 26 s on a clean clone with an empty HOME): lock, design, bench, coverage and mutants at both levels, the four-state check, the partition through placement with its early sign-off, floorplan, scan and supply checks, and the top's early sign-off on its netlist.
 
 Open (each miss has a row in `signoff/pending`):
-- Partition routing: the router leaves 1,305 markers in one column south of the second macro pair, where the crossbars of all eight banks meet. LVS shorts, DRC markers and a slow clock leaf come from the same column. Padding the cells there made it worse (611 markers without), and the next route drops the padding.
+- Partition routing: the router leaves 1,305 markers in one column south of the second macro pair, where the crossbars of all eight banks meet. LVS shorts, DRC markers and a slow clock leaf come from the same column. Padding the cells there made it worse (611 markers without). The flow keeps the padding, so that `make` rebuilds the database that was signed off, and dropping it is the next change.
 - Partition timing after routing: setup -58.7 ps, hold -9.0 ps, 328 slew misses. A repair stage on the routed database repaired them on extracted parasitics, but the detailed router then stopped on guides it could not use, so the stage was withdrawn (`runs/partition_route.rst`).
 - Top timing: repair after global route did not finish, so the top was routed with setup at -89.4 ps and hold at -46 ps and leaves sign-off at -176.1 ps and -56.6 ps, with 1,487 slew misses. The BIST write-data leg (-866.1 ps) was never repaired, because the flow repairs in `func` only.
 - Top routing: two router passes leave 30,698 markers. The top also lands its supply vias on the partitions' M6 pins, which the abstract it was built with covered with its M6 bands, so the routing check reads 6,880 shorts. The partition's views now leave the pins open.
 - IR drop at both levels is two to three times its share, with power about twice the plan's estimate.
 - The top was built against the partition's clock-tree abstract, so its partition LEF differs from the routed partition's, and its tree is balanced to an insertion delay 14 ps short of the routed one.
-- Flat timing across both netlists: func setup -396.2 ps (SS) and hold -68.7 ps (SS), worse than either level alone, on an unrepaired broadcast net from the issue stage into all four partitions (`runs/top_route.rst`).
+
+Own checks on the final databases and netlists (not sign-off items, so not in `signoff/pending`):
+- Flat timing across both netlists (`make flat-timing`) fails: func setup -396.2 ps (SS) and hold -68.7 ps (SS), worse than either level alone, on an unrepaired broadcast net from the issue stage into all four partitions (`runs/top_route.rst`).
+- The IR sum at each partition's pins (`make ir-sum`) fails: 2.41% to 3.48% against 2.4%.
+- The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the floorplan and scan targets, SLVT share and supply checks pass at both levels.
 
 ## Using the repository
 
