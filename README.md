@@ -57,7 +57,7 @@ Open (each miss has a row in `signoff/pending`):
 Own checks on the final databases and netlists (not sign-off items, so not in `signoff/pending`):
 - Flat timing across both netlists (`make flat-timing`) fails: func setup -396.2 ps (SS) and hold -68.7 ps (SS), worse than either level alone, on an unrepaired broadcast net from the issue stage into all four partitions (`runs/top_route.rst`).
 - The IR sum at each partition's pins (`make ir-sum`) fails: 2.41% to 3.48% against 2.4%.
-- The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the floorplan and scan targets and the SLVT share pass at both levels.
+- The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the floorplan and scan targets and the SLVT share pass at both levels. The supply pin and grid check passes on the partition's final database.
 
 ## Using the repository
 
