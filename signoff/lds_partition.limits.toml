@@ -40,3 +40,9 @@ macro_mw.fakeram7_256x32 = 0.9
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# OUTLINE
+# Fixed at RTL freeze: a rectangle near 2:1 at 48% utilization, 172.26 x 86.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 14900.0

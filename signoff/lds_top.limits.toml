@@ -88,3 +88,10 @@ max = 10.0
 [[goal]]
 figure = "bench_pop_latency_cycles"
 max = 4.0
+
+# OUTLINE
+# Fixed at RTL freeze: two partitions a side across a channel of at most 12 um, north and
+# south of the spine, 355.43 x 259.20 um
+[[goal]]
+figure = "die_area_um2"
+max = 92200.0
