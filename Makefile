@@ -13,7 +13,7 @@ help:
 	@echo "make model        protocol models (rumur)"
 	@echo "make partition-all  partition from synthesis to GDS and its views for the top"
 	@echo "make top          top level from synthesis to GDS"
-	@echo "make views        hand-off views of both levels in build/handoff"
+	@echo "make views        hand-off views and IR reports of both levels in build/handoff, listed in runs/views.rst"
 	@echo "make signoff      every level from a clean build, then the full sign-off and the project's own checks"
 
 # PROTOCOL MODELS
@@ -41,14 +41,16 @@ supply-check: $(BUILD)/partition/3_place.odb
 -include flow/views.mk
 
 # SIGN-OFF
-# Both levels from a clean build, the sign-off command at each, then the project's own checks. A failed level does
-# not stop the rest, so every miss of one run is seen; the last line gives the overall result.
+# Both levels from a clean build, the sign-off command at each, then the hand-off, which takes the power and IR drop
+# of these runs, and the project's own checks. A failed level does not stop the rest, so every miss of one run is
+# seen; the last line gives the overall result.
 signoff:
 	rm -rf $(BUILD)/partition $(BUILD)/top $(BUILD)/signoff/lds_partition $(BUILD)/signoff/lds_top
-	$(MAKE) views
+	$(MAKE) partition-all top
 	status=0; \
 	$(SIGNOFF) run signoff/lds_partition.toml -j 8 --out $(BUILD)/signoff/lds_partition || status=1; \
 	$(SIGNOFF) run signoff/lds_top.toml -j 8 --out $(BUILD)/signoff/lds_top || status=1; \
+	$(MAKE) views || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) xcheck || status=1; \
 	if [ $$status -ne 0 ]; then echo "MAKE SIGNOFF: misses above"; exit 1; fi; echo "MAKE SIGNOFF: all passed"

@@ -25,18 +25,28 @@ partition, whose views the top's own views already contain.
    * - LEF
      - abstract with signal pins, obstructions and the M9 supply straps as pins
    * - Liberty
-     - one timing model for each sign-off corner, slow (SS, 0.63 V, 100 C) and
-       fast, each written in a session with that corner alone
+     - one timing model for each corner, slow (SS, 0.63 V, 100 C), fast (FF,
+       0.77 V, 0 C) and typical (TT, 0.70 V, 25 C), each written in a session
+       with that corner alone
    * - netlist
      - the final Verilog netlist with scan chains, without physical-only cells
    * - SPEF
-     - extracted parasitics for each corner
+     - the extracted parasitics, one file for all three corners, because the
+       ASAP7 platform has a single RC rule set
    * - SDC
      - one file for each mode, ``func``, ``shift`` and ``bist``
+   * - IR reports
+     - the static drop per rail from the sign-off run, with the workload run,
+       its window, its activity file and the power of each instance
 
-The Liberty models of the SRAM macros exist for the typical corner only, so every
-arc through a macro in the other corners is the typical arc with a 10% derate and
-is an estimate.
+A manifest in the hand-off folder lists each file with the stage that produced it
+and its checksum, and the power and drop of each level.
+
+The Liberty models carry no derate, because ``write_timing_model`` sets the SDC's
+derates aside. The chip's own SDC derates their delay arcs, while their setup and
+hold arcs are as timed on the layout. The Liberty models of the SRAM macros exist
+for the typical corner only, so every arc through a macro in the other corners is
+the typical arc and is an estimate, as is the macros' power.
 
 Clocks and resets
 -----------------
