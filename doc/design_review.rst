@@ -166,10 +166,11 @@ named by their plusarg.
        global route an operand net detoured 120 um round the pair and the atomic
        path missed by 139 ps.
      - medium
-     - Repair and incremental routing alternate until setup, hold and slew hold
-       (+20.9 ps). Facing each pair's pin edges into one shared channel would
-       shorten the path and is the next floorplan change if routing loses it.
-     - partition global route record, atomic path group in the timing reports
+     - Routing lost it (-58.7 ps on 37 endpoints after detailed routing), so the
+       floorplan changed: banks 2j and 2j+1 face each other across one channel
+       (R180 and MX) that holds both banks' registers and the pair's atomic
+       unit, and neighbouring pairs stand back to back.
+     - partition closure record, atomic path group in the timing reports
    * - DR-21
      - The abstract's M6 obstruction made the global router give M6 and M7 no
        capacity over the partitions, so the 2,392 south-edge nets overflowed by
@@ -196,3 +197,39 @@ named by their plusarg.
        their ports keep 200 ps outside the top and the rest of the cycle for
        the crossing. In shift every port keeps 5 ns.
      - top timing reports, func and bist modes
+   * - DR-24
+     - At the top's sign-off, functional setup missed by -176.1 ps at SS over
+       771 endpoints. ``req_valid``, with about 520 ps of its cycle left inside
+       the top, ran through the accept decode into the input buffer's pair
+       enables and slot clock gate enables along the spine, a BUFx24 driving 75
+       loads on the way.
+     - high
+     - Every request input goes straight into a port register, and the wide
+       fields into one of three slots whose clock gates take ``req_ready`` and
+       a registered pointer only. Decode, buffer loads and the next
+       ``req_ready`` come from the port registers one edge later, and
+       ``req_ready`` counts only beats taken at earlier edges. The port
+       registers are a third place beside the two-beat buffer, so a stream is
+       still taken at one instruction a cycle. Request latency grows from 8 to
+       9 cycles.
+     - ``+test=workload`` (latency 9, 16.00 dwords a cycle), the ``req_ready``
+       rule checked in every run, ``+test=watermark`` and ``+test=queues`` with
+       all three places full, top timing reports in func mode
+   * - DR-25
+     - In bist mode setup missed by -866.1 ps at SS over 661 endpoints. One
+       element register of the queue engine decoded the write pattern and the
+       write strobe that selected it, which drove the 512 write-data registers
+       of the return merge next to the 16 queue macros across the 355 um die.
+       The leg is constant in func mode, so the flow's repair never saw it.
+       Timed again on the same database, the mask leg misses by -160.0 ps, the
+       address leg by -67.2 ps and the compare leg from the expected-pattern
+       register through 1,024 compare bits into the fail bits by -39.8 ps.
+     - high
+     - Each pair of queue macros (A m and B m) counts the element number in a
+       register of its own, from the engine's restart and advance signals, and
+       makes its write data, lane mask, pattern select and expected read
+       pattern from it. The merge selects the pattern by that pair's state for
+       the whole run, so the write strobe drives only the address and the
+       enables. Fail bits and done follow the same cycles as before.
+     - ``+test=bist``, both ``+test=bist_fault`` runs, top timing reports in
+       bist mode

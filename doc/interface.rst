@@ -130,11 +130,13 @@ the sequencer may change or withdraw a beat that has not been taken. A beat is
 one instruction, and instructions are numbered k = 0, 1, 2 and so on in the order
 they are accepted after core reset ends.
 
-The top holds up to two accepted instructions that have not started, in a
-two-beat input buffer. ``req_ready`` is low in a cycle when that buffer holds two
-instructions, and otherwise high, except during core reset and BIST. A stream of
-conflict-free instructions is therefore accepted at one a cycle with
-``req_ready`` held high.
+Every request input is sampled by a port register. The top holds up to three
+accepted instructions that have not started, one in the port registers and two in
+a two-beat input buffer behind them. ``req_ready`` in the cycle after edge E is
+low when two or more instructions accepted before edge E have not started by edge
+E, and otherwise high, except during core reset and BIST. A beat accepted at edge
+E itself is not counted. A stream of conflict-free instructions is therefore
+accepted at one a cycle with ``req_ready`` held high.
 
 Addresses, lanes and opcodes
 ----------------------------
@@ -278,7 +280,7 @@ grants nothing in that pass. This changes timing only.
 An instruction starts at the first edge at which all of these hold:
 
 - it is the oldest accepted instruction not yet started, and it was accepted at
-  an earlier edge;
+  least two edges earlier;
 - the previous instruction had its last pass at an earlier edge;
 - for a return instruction, the committed plus reserved entries of its queue,
   as they stand in the cycle before the edge, are below the queue's effective
@@ -289,7 +291,7 @@ An instruction starts at the first edge at which all of these hold:
 
 An instruction is conflict-free when no two of its active lanes share a bank,
 none of them is on a bank made busy by the previous instruction's atomics, and
-it starts at the edge after it is accepted. It then takes one pass, and the
+it starts two edges after it is accepted. It then takes one pass, and the
 pipeline below applies.
 
 .. list-table::
@@ -301,29 +303,32 @@ pipeline below applies.
      - Stage
    * - 0
      - top
-     - beat accepted into the input buffer, lane-to-bank match decoded
+     - beat accepted into the port registers
    * - 1
      - top
-     - first pass (grants, pending set updated), issue register loaded
+     - beat into the input buffer, lane-to-bank match decoded
    * - 2
-     - partition
-     - partition input registers
+     - top
+     - first pass (grants, pending set updated), issue register loaded
    * - 3
      - partition
-     - bank crossbar, macro takes address and store data
+     - partition input registers
    * - 4
      - partition
-     - read data registered, atomic result written
+     - bank crossbar, macro takes address and store data
    * - 5
      - partition
-     - return crossbar into lane order, return registers
+     - read data registered, atomic result written
    * - 6
-     - top
-     - four returns merged into queue write data and mask
+     - partition
+     - return crossbar into lane order, return registers
    * - 7
      - top
-     - queue macros written
+     - four returns merged into queue write data and mask
    * - 8
+     - top
+     - queue macros written
+   * - 9
      - top
      - entry committed, ``opa_count`` or ``opb_count`` raised
 
@@ -403,8 +408,9 @@ register. Where it says the order is free, every listed outcome is correct.
    * - Lanes on different banks
      - Order free and not observable.
    * - Return instruction meeting a full queue
-     - Waits at the watermark (see Result queues). ``req_ready`` falls once the
-       input buffer holds two instructions.
+     - Waits at the watermark (see Result queues). The instructions behind it
+       fill the port registers and the input buffer, and ``req_ready`` falls as
+       given under Request link.
    * - Pop of an empty queue
      - Underflow (see Result queues).
    * - Pop at the edge at which an entry commits
@@ -778,7 +784,7 @@ checks against the specification's goals.
    * - ``request_latency_cycles``
      - largest number of core cycles from the accepting edge of a conflict-free
        return instruction to the edge that raises its queue's count
-     - 8
+     - 9
      - at most 10
    * - ``pop_latency_cycles``
      - largest number of core cycles from the cycle in which a valid pop is high

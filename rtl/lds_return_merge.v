@@ -21,11 +21,12 @@ module lds_return_merge (
     input  wire         tag_first,
     input  wire         tag_last,
 
-    // queue self-test writes, the same word into every macro
+    // queue self-test writes, made at each macro pair
     input  wire         bist_write,
     input  wire [5:0]   bist_addr,
-    input  wire [1:0]   bist_data,      // odd lane, even lane
-    input  wire [1:0]   bist_mask,      // odd lane, even lane
+    input  wire [7:0]   bist_on,        // pair m takes its pattern
+    input  wire [7:0]   bist_data,      // pair m, both lanes
+    input  wire [15:0]  bist_mask,      // lane mask
 
     output reg          write_enable_a,
     output reg          write_enable_b,
@@ -51,8 +52,21 @@ wire [511:0] merged_data = west_data | east_data;
 wire [15:0]  merged_lane = tag_first ? 16'hffff : (west_mask | east_mask);
 
 // WRITE REGISTER
-reg write_last;
-wire write_clk;
+// No pass returns during a self-test run, so each macro pair selects its pattern
+// for the whole run from its own state, and the write strobe drives only the
+// address and the enables.
+reg          write_last;
+wire [511:0] data_next;
+wire [15:0]  lane_next;
+wire         write_clk;
+
+genvar pair;
+generate
+    for (pair = 0; pair < 8; pair = pair + 1) begin : g_pair
+        assign data_next[64*pair +: 64] = bist_on[pair] ? {64{bist_data[pair]}} : merged_data[64*pair +: 64];
+        assign lane_next[2*pair +: 2] = bist_on[pair] ? bist_mask[2*pair +: 2] : merged_lane[2*pair +: 2];
+    end
+endgenerate
 
 lds_clock_gate u_write_gate (
     .clk         (clk),
@@ -62,15 +76,13 @@ lds_clock_gate u_write_gate (
 );
 
 always @(posedge write_clk) begin
+    write_data <= data_next;
+    write_lane <= lane_next;
     if (bist_write) begin
         write_addr <= bist_addr;
-        write_data <= {8{{32{bist_data[1]}}, {32{bist_data[0]}}}};
-        write_lane <= {8{bist_mask}};
         write_last <= 1'b0;
     end else begin
         write_addr <= tag_entry;
-        write_data <= merged_data;
-        write_lane <= merged_lane;
         write_last <= tag_last;
     end
 end

@@ -378,8 +378,9 @@ assign scan_out[20:0] = 21'd0;
 // RETURN MERGE
 wire         bist_write;
 wire [5:0]   bist_addr;
-wire [1:0]   bist_data;
-wire [1:0]   bist_mask;
+wire [7:0]   bist_on;
+wire [7:0]   bist_data;
+wire [15:0]  bist_mask;
 wire         write_enable_a;
 wire         write_enable_b;
 wire [5:0]   write_addr;
@@ -408,6 +409,7 @@ lds_return_merge u_return_merge (
     .tag_last       (tag_last),
     .bist_write     (bist_write),
     .bist_addr      (bist_addr),
+    .bist_on        (bist_on),
     .bist_data      (bist_data),
     .bist_mask      (bist_mask),
     .write_enable_a (write_enable_a),
@@ -481,21 +483,22 @@ lds_result_queue u_queue_b (
 
 // QUEUE SELF-TEST
 lds_queue_bist u_queue_bist (
-    .clk        (core_clk),
-    .rst_n      (core_reset_n),
-    .scan_en    (scan_en),
-    .run        (bist_run),
-    .write      (bist_write),
-    .addr       (bist_addr),
-    .write_data (bist_data),
-    .write_mask (bist_mask),
-    .read       (bist_read),
-    .read_addr  (bist_read_addr),
-    .capture    (bist_capture),
-    .data_a     (opa_data),
-    .data_b     (opb_data),
-    .done       (queue_done),
-    .fail       (bist_fail)
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .scan_en      (scan_en),
+    .run          (bist_run),
+    .write        (bist_write),
+    .addr         (bist_addr),
+    .pattern_on   (bist_on),
+    .pattern_data (bist_data),
+    .pattern_mask (bist_mask),
+    .read         (bist_read),
+    .read_addr    (bist_read_addr),
+    .capture      (bist_capture),
+    .data_a       (opa_data),
+    .data_b       (opb_data),
+    .done         (queue_done),
+    .fail         (bist_fail)
 );
 
 endmodule

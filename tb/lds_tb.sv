@@ -10,6 +10,7 @@ module lds_tb;
   localparam int CHAIN = 72;
   localparam int UNITS = `LDS_ATOMIC_UNITS;
   localparam int MARCH_CYCLES = 10 * 256;  // March C- on one 256-word bank, one access a cycle
+  localparam int FIRST_PASS = 2;           // earliest first pass, in edges after the accepting edge
 
   localparam logic [3:0] NOP = `LDS_OP_NOP;
   localparam logic [3:0] LOAD = `LDS_OP_LOAD;
@@ -629,7 +630,7 @@ module lds_tb;
       timing_exact = 1'b0;
     end
 
-    first_edge = accept_edge + 1;
+    first_edge = accept_edge + FIRST_PASS;
     if (sched_last_edge + 1 > first_edge) begin
       first_edge = sched_last_edge + 1;
     end
@@ -657,7 +658,7 @@ module lds_tb;
       entry.commit_edge = last_edge + 7;
       entry.exact = timing_exact;
       entry.bounded = !mode_uncertain;
-      entry.free_flow = timing_exact && first_edge == accept_edge + 1 && last_edge == first_edge;
+      entry.free_flow = timing_exact && first_edge == accept_edge + FIRST_PASS && last_edge == first_edge;
       pending[queue].push_back(entry);
     end
   endtask
@@ -750,7 +751,7 @@ module lds_tb;
     end
   endtask
 
-  // req_ready is low exactly when two accepted instructions wait to start.
+  // req_ready is low exactly when two instructions accepted at earlier edges wait to start.
   task automatic check_ready();
     int  held;
     bit  known;
@@ -762,7 +763,7 @@ module lds_tb;
     held = 0;
     known = 1'b1;
     foreach (held_accept[i]) begin
-      if (held_accept[i] <= cycle) begin
+      if (held_accept[i] < cycle) begin
         held++;
         known &= held_exact[i];
       end

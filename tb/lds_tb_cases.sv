@@ -89,7 +89,7 @@
       send(ins);
       send(one_lane(1, 1'b1, 0, LOAD, 16'h0021, 32'd0));
       drain(100);
-      expect_latency(0, index, (mode == 0) ? 10 : 9, $sformatf("atomic then load, mode %0d", mode));
+      expect_latency(0, index, (mode == 0) ? 11 : 10, $sformatf("atomic then load, mode %0d", mode));
       expected = '0;
       expected[31:0] = 32'd5;
       expected[63:32] = (mode == 0) ? 32'd6 : 32'd5;
@@ -210,8 +210,9 @@
   endtask
 
   // Watermarks of 1 and a consumer that pops A and B together. A, A, B hangs the
-  // engine, so the state is checked for 200 cycles and a core reset ends it. A, B, A, B
-  // under the usage rule then completes.
+  // engine, and two plain instructions behind it fill the input buffer, so the second
+  // stays on the link. The state is checked for 200 cycles and a core reset ends it.
+  // A, B, A, B under the usage rule then completes.
   task automatic paired_pop_deadlock();
     int commits;
 
@@ -225,6 +226,7 @@
     send(tools::blank(0, 1'b1));
     send(tools::blank(1, 1'b1));
     send(tools::blank(0, 1'b0));
+    send(tools::blank(1, 1'b0));
     wait_count(0, 1, 30);
     expect_still(200, 1, 0, 1'b0, "paired-pop deadlock");
     if (req_fifo.size() != 1) fail($sformatf("paired-pop deadlock: %0d requests left on the link, expected 1",
