@@ -23,7 +23,7 @@ PARTITION_GDS := $(foreach vt,R L SL,$(PARTITION_PLATFORM)/gds/asap7sc7p5t_28_$(
 PARTITION_GDS_EMPTY := fakeram7_256x32
 PARTITION_SDC := $(wildcard constraints/lds_partition.*.sdc)
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-final \
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-eco partition-final \
 	partition-views partition-pictures partition-all partition-report partition-report-final partition-floorplan-check floorplan-check
 
 partition-synth: $(PARTITION_BUILD)/1_synth.v
@@ -31,6 +31,7 @@ partition-floorplan: $(PARTITION_BUILD)/2_3_scan.odb
 partition-place: $(PARTITION_BUILD)/3_place.odb
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
 partition-route: $(PARTITION_BUILD)/5_2_route.odb
+partition-eco: $(PARTITION_BUILD)/5_3_eco.odb
 partition-final: $(PARTITION_BUILD)/6_final.gds
 partition-views: $(PARTITION_VIEWS)/lds_partition.lef $(PARTITION_LIBS)
 partition-pictures: $(PARTITION_BUILD)/lds_partition_congestion.png $(PARTITION_BUILD)/lds_partition_layout.png
@@ -78,8 +79,13 @@ $(PARTITION_BUILD)/5_1_grt.odb: $(PARTITION_BUILD)/4_cts.odb flow/partition/glob
 $(PARTITION_BUILD)/5_2_route.odb: $(PARTITION_BUILD)/5_1_grt.odb flow/partition/detail_route.tcl $(PARTITION_FLOW)
 	$(PARTITION_STAGE) flow/partition/detail_route.tcl
 
+# REPAIR ON THE ROUTED DATABASE
+$(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/eco.tcl flow/common/eco.tcl \
+		flow/partition/timing.tcl flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
+	$(PARTITION_STAGE) flow/partition/eco.tcl
+
 # FILL AND LAYOUT
-$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/final.tcl flow/partition/timing.tcl \
+$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_3_eco.odb flow/partition/final.tcl flow/partition/timing.tcl \
 		flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
 	$(PARTITION_STAGE) flow/partition/final.tcl
 

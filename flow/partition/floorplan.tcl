@@ -42,9 +42,11 @@ foreach offset [list [expr {$free_offset + $m6_track_pitch}] [expr {$free_offset
 }
 
 # BANK MACROS
-# Banks 2j and 2j+1 stand back to back, pins facing out, so every macro edge with pins faces its own bank logic and
-# the channel between two pairs serves two banks. Both orientations put the address, control and clock pins at the
-# south end, nearest the crossbar.
+# Banks 2j and 2j+1 face each other across one channel (R180 and MX), which holds the pair's atomic unit and the
+# registers of both banks, so the atomic operand and result nets stay inside the channel. Neighbouring pairs abut
+# back to back. The outer macros keep a channel to the core's sides, because the legalizer divides by zero when it
+# moves a buffer off a macro that is flush with the core edge. Both orientations put the address, control and
+# clock pins at the south end, nearest the crossbar.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $macro_master} continue
@@ -56,18 +58,19 @@ if {[llength $macros] != 8} { error "found [llength $macros] $macro_master macro
 set master [[ord::get_db] findMaster $macro_master]
 set macro_width [expr {double([$master getWidth]) / $dbu}]
 set macro_height [expr {double([$master getHeight]) / $dbu}]
-set end_channel [expr {($core_width - 8 * $macro_width) / 8}]
+set pair_width [expr {($core_width - 2 * $end_channel) / 4}]
+set pair_channel [expr {$pair_width - 2 * $macro_width}]
 set macro_bottom [expr {$core_top - $macro_height}]
+puts [format "pair channel %.3f um" $pair_channel]
 
 foreach entry [lsort -integer -index 0 $macros] {
     lassign $entry bank inst
-    set pair [expr {$bank / 2}]
-    set x [expr {$core_left + $end_channel + $pair * (2 * $macro_width + 2 * $end_channel)}]
+    set x [expr {$core_left + $end_channel + ($bank / 2) * $pair_width}]
     if {$bank % 2} {
-        set x [expr {$x + $macro_width}]
-        $inst setOrient R180
-    } else {
+        set x [expr {$x + $macro_width + $pair_channel}]
         $inst setOrient MX
+    } else {
+        $inst setOrient R180
     }
     $inst setLocation [dbu $x] [dbu $macro_bottom]
     $inst setPlacementStatus FIRM

@@ -6,25 +6,9 @@ open_stage $build_dir/4_cts.odb func 1 {slow fast}
 set out $build_dir/reports
 file mkdir $out
 
-# PIN ACCESS ROOM
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-lassign [lmap value $padded_region { expr {round($value * $dbu)} }] left bottom right top
-set padded {}
-foreach cell [get_cells *] {
-    set inst [sta::sta_to_db_inst $cell]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
-    lassign [$inst getLocation] x y
-    if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} { lappend padded $cell }
-}
-set_placement_padding -instances $padded -left $padding_sites -right $padding_sites
-detailed_placement
-puts "[llength $padded] cells padded"
-
 # GLOBAL ROUTE
-set_global_routing_layer_adjustment $min_routing_layer-M5 $routing_adjustment
-set_global_routing_layer_adjustment $max_routing_layer 0
-global_route -congestion_report_file $out/grt_congestion.rpt -verbose
+set_routing_capacity
+global_route -congestion_report_file $out/grt_congestion.rpt -verbose -allow_congestion
 estimate_parasitics -global_routing
 read_constraints func 1
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 \
@@ -32,12 +16,11 @@ report_checks -path_delay max -format full_clock_expanded -fields {fanout capaci
 report_checks -path_delay min -format full_clock_expanded -digits 1 >> $out/grt_worst_before_repair.txt
 
 # REPAIR
-# Nets between a bank and the atomic unit on the far side of its macro pair detour round the macros when M6 over
-# them is full, and a repaired net can take a new detour once it is routed again, so repair and the incremental
-# route alternate until slack and slew hold.
+# A repaired net can take a new detour once it is routed again, so repair and the incremental route alternate until
+# slack and slew hold.
 for {set round 1} {$round <= 4} {incr round} {
     repair_design
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $route_setup_margin
     repair_hold
     global_route -start_incremental
     detailed_placement

@@ -27,3 +27,7 @@ proc read_constraints {mode {scan_free 0}} {
         set_false_path -from [get_ports $scan_enable_port]
     }
 }
+
+proc set_routing_capacity {} {
+    foreach {layer adjustment} $::routing_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
+}

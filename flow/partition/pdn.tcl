@@ -15,13 +15,20 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_strap_spacing -pitch $m5_strap_pitch -offset 0.3
+# Every M5 strap pitch holds one strap of each rail, each under a column of the supply pins, so a pin feeds its
+# M5 strap through the via under it and not along its thin M6 strap.
+set m5_offset [expr {fmod($supply_pin_pitch / 2 - $core_margin, $m5_strap_pitch)}]
+set m5_spacing [expr {$supply_pin_pitch / 2 - floor($supply_pin_pitch / 2 / $m5_strap_pitch) * $m5_strap_pitch - $m5_strap_width}]
+add_pdn_stripe -grid core -layer M5 -width $m5_strap_width -spacing $m5_spacing -pitch $m5_strap_pitch -offset $m5_offset \
+    -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # MACRO GRID
-# The bank macros carry their supply on M4, under the core grid's M5 straps.
+# The bank macros carry their supply on M4 bars across their width. Their own M5 straps join every bar.
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $macro_master -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid banks -layer M5 -width $m5_strap_width -spacing $m5_macro_strap_spacing -pitch $m5_macro_strap_pitch \
+    -offset 0.5 -starts_with POWER
 add_pdn_connect -grid banks -layers {M4 M5}
 
 pdngen
@@ -43,7 +50,10 @@ foreach y $tracks {
     set next [expr {$y + round($m6_track_pitch * $dbu)}]
     if {$next in $tracks} { lappend pairs [list $y $next] }
 }
+# The bank macros draw most of the current, so the straps over them stand twice as dense, and so do their pins.
 set step [expr {round($m6_strap_pitch / (3 * $m6_track_pitch))}]
+set macro_step [expr {round($m6_macro_strap_pitch / (3 * $m6_track_pitch))}]
+set macro_bottom [expr {round($macro_region_bottom * $dbu)}]
 
 foreach net_name {VDD VSS} side {0 1} {
     set net [$block findNet $net_name]
@@ -55,7 +65,9 @@ foreach net_name {VDD VSS} side {0 1} {
     }
     set swire [odb::dbSWire_create $net ROUTED]
     set count 0
-    for {set index 0} {$index < [llength $pairs]} {incr index $step} {
+    for {set index 0} {$index < [llength $pairs]} {incr index} {
+        set over_macros [expr {[lindex $pairs $index 0] >= $macro_bottom}]
+        if {$index % ($over_macros ? $macro_step : $step)} continue
         set center [lindex $pairs $index $side]
         set crossings [lmap strap $m5_straps {
             if {$center < [$strap yMin] + $half_width || $center > [$strap yMax] - $half_width} continue

@@ -31,6 +31,7 @@ set core_height 84.24 ;# eight rows a step, which puts the flush macros' M4 pins
 set core_margin 1.08
 set site asap7sc7p5t
 set macro_halo 2.16
+set end_channel 6.48
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set signal_pin_layers {M3 M5}
@@ -42,10 +43,13 @@ set m6_track_pitch 0.064
 # POWER GRID
 set rail_width 0.018
 set m5_strap_width 0.12
-set m5_strap_spacing 0.072
-set m5_strap_pitch 5.4
+set m5_strap_pitch 2.5 ;# a fifth of the supply pin pitch
+set m5_macro_strap_pitch 2.16
+set m5_macro_strap_spacing 0.96
 set m6_strap_width 0.032
 set m6_strap_pitch 1.536
+set m6_macro_strap_pitch 0.768
+set macro_region_bottom 42.0 ;# M6 straps above this line stand over the bank macros
 set supply_pin_pitch 12.5
 set supply_pin_length 0.8
 
@@ -73,17 +77,17 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 set hold_margin 6
 
 # ROUTING
-# The bank and return crossbars meet south of the two middle macro pairs, where an unpadded route left over a
-# thousand markers in a 10 um square. Cells in this box (um) get padding on both sides before global routing.
-set padded_region {50 0 100 45}
-set padding_sites 1
 set min_routing_layer M2
 set max_routing_layer M6
-# The M6 grid already lacks the free third and the strap tracks, so M6 keeps its full global-route capacity
-set routing_adjustment 0.1
 set min_clock_layer M4
-# The router's misses stop falling after about a dozen rounds, so it stops there and leaves them reported
-set route_iterations 12
+# Global-route capacity per layer, as the share of each layer's tracks that the detailed router filled in the
+# crossbar band of the last clean-routed bins (M2 53%, M3 65%, M4 89%, M5 69%). M2 loses the rest to pin access and
+# M5 to the straps' vias. The M6 grid already lacks the free third and the strap tracks.
+set routing_adjustments {M2 0.45 M3 0.35 M4 0.1 M5 0.3 M6 0}
+# Routed detours cost 80 ps against the global-route estimate in the last run
+set route_setup_margin 80
+set eco_route_iterations 64
+set eco_setup_margin 10
 
 # FILL
 # Filler cells carry no metal but the rails, so they go in after routing without touching a wire. Each threshold

@@ -1,0 +1,41 @@
+source flow/partition/settings.tcl
+source flow/partition/open.tcl
+source flow/partition/timing.tcl
+source flow/common/eco.tcl
+set ::clock_tree_built 1
+open_stage $build_dir/5_2_route.odb func 1 {slow fast}
+set out $build_dir/reports
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_2_route.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_2_route.spef }
+read_constraints func 1
+report_corner_slack $out/eco_slack_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_before.txt
+report_worst_slack -max
+report_worst_slack -min
+
+# REPAIR
+# The self-test mode differs from func only by bist_run held at 1, so its paths are a subset of func's and one
+# repair in func serves both.
+set snapshot [eco_snapshot]
+set_routing_capacity
+global_route -start_incremental -allow_congestion
+repair_design
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_hold
+set rerouted [eco_route $snapshot $eco_route_iterations $out/eco_drc.rpt]
+check_antennas
+write_db $build_dir/5_3_eco.odb
+
+# TIMING AFTER THE REPAIR
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/5_3_eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.spef }
+report_corner_slack $out/eco_slack_after.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_after.txt
+report_worst_slack -max
+report_worst_slack -min
+puts "eco: $rerouted nets rerouted"
