@@ -141,41 +141,48 @@ Pipeline
      - Stage
    * - 0
      - top
-     - beat taken into the two-beat input buffer, bank decode into the 16 x 32
-       match matrix
+     - beat taken into the port registers, the wide fields into one of three
+       slots
    * - 1
+     - top
+     - bank decode from the port registers into the 16 x 32 match matrix of the
+       two-beat input buffer
+   * - 2
      - top
      - grant and pending-mask update, issue register (lane fields and
        ``issue_load`` on the first pass, grants every pass), pass tag into the tag
        pipe
-   * - 2
+   * - 3
      - partition
      - input registers, grants and lane indices every cycle, lane registers on
        ``issue_load``
-   * - 3
+   * - 4
      - partition
      - bank crossbar, macro takes address and store data, per-bank registers take
        row, opcode, d0, d1, lane and valid
-   * - 4
-     - partition
-     - read data registered, atomic result written into the macro
    * - 5
      - partition
-     - return crossbar into lane order, ``ret_data`` and ``ret_mask`` registers
+     - read data registered, atomic result written into the macro
    * - 6
+     - partition
+     - return crossbar into lane order, ``ret_data`` and ``ret_mask`` registers
+   * - 7
      - top
      - returns merged per side and then finally, queue write data and mask
        register
-   * - 7
+   * - 8
      - top
      - queue macros written, the whole entry on the first pass and the served
        lanes on later passes
-   * - 8
+   * - 9
      - top
      - entry committed, count raised
 
-A conflict-free return instruction is therefore committed 8 cycles after it is
-accepted, against the 10 of the requirement. A pop takes the head entry from the
+A conflict-free return instruction is therefore committed 9 cycles after it is
+accepted, against the 10 of the requirement. The request ports feed registers
+only, so no port reaches the decode or an enable in the cycle it is sampled.
+With the port registers as a third place next to the two-beat buffer, a stream of
+conflict-free instructions is still taken at one a cycle. A pop takes the head entry from the
 queue macros at its own edge and registers it for the operand port at the next, so
 the operand is on the port two cycles after the pop is presented, against the 4 of
 the requirement.
@@ -256,7 +263,7 @@ every entry (bits [64m+63:64m]). A return instruction reserves the tail entry at
 its start. The first pass writes the whole entry with zeros where it serves no
 lane, and later passes write only their lanes through the bit mask, so dirty
 entries never leak and an empty pass still commits. The pass tag (queue, entry,
-first, last, return) travels with the pass in a top pipe from edge 1 to edge 8.
+first, last, return) travels with the pass in a top pipe from edge 2 to edge 9.
 The count is 7 bits, and the watermark clamp keeps it at or below 64.
 
 A pop enables the read port at its own edge with the head pointer, and the
@@ -506,10 +513,23 @@ in all four.
 - die area 0.092 mm2.
 
 Inside a partition the eight bank macros stand in a row along the edge away from
-the spine, flush with the core edge. Banks 2j and 2j+1 stand back to back (R0 and
-MY), pin edges facing out, so each pin edge faces its own bank's registers and
-atomic unit and each channel between pairs serves two banks. The lane registers,
-both crossbars and the return registers fill the band along the port edge.
+the spine, flush with the core edge. The macro's pins all lie on one long edge, so
+the orientation sets which way a bank faces. Banks 2j and 2j+1 face each other
+across one channel (R180 and MX), which holds both banks' registers and the pair's
+shared atomic unit. The atomic operand and result nets of either bank then stay
+inside the channel and never cross a macro. Both orientations mirror the macro
+about its horizontal axis, which puts the address, control and clock pins at the
+south end, nearest the crossbar. Neighbouring pairs abut back to back, and the
+outer macros keep 6.48 um to the core's sides:
+
+- four pairs fill the 157.1 um between the end channels, 39.3 um each;
+- each pair is 2 x 8.36 um of macro and a 22.6 um channel;
+- the channel's 22.6 x 40.9 um (below the macros' south ends the channel opens
+  into the port band) holds the two banks' 2,900 cells or so at about half the
+  row area.
+
+The lane registers, both crossbars and the return registers fill the band along
+the port edge.
 
 The 16 queue macros stand upright (R0 or MX, never R90, since ASAP7 is a FinFET
 process with one fixed gate direction) in one row at the height of the spine
@@ -628,20 +648,34 @@ checkerboard, so each rail's nearest bumps are 71 um apart on the diagonal. On
 355 x 258 um this gives 7 columns by 5 rows, 35 bumps, 18 of one rail and 17 of
 the other, about 15 mA each at 180 mW and 0.7 V.
 
+The first sign-off power run of the top (the workload window from 2477.8 to
+2585 ns) measured 369.6 mW, twice the estimate. The four partitions take
+219.3 mW (54.8 mW each, of which 30.0 mW in the eight bank macros), the 16 queue
+macros 101.7 mW (5.6 mW each, the internal power of their Liberty view rather
+than 0.8 mW) and the top's own cells 48.6 mW, of which 8.2 mW is clock. The
+macro figures rest on the kit's stand-in macro views and are estimates. The top
+grid below is sized for the measured 4 W/mm2, 29 mA a bump.
+
 The top grid is an M9 and M8 mesh:
 
-- M9 straps run north-south at 25 um pitch, VDD and VSS alternating, so every
-  bump column lies between one strap of each rail, and each bump feeds a 16 um pad
-  on the strap of its own rail;
-- M8 straps run east-west in VDD and VSS pairs above the partition M6 straps
-  that carry supply pins, and above the spine's own M6 straps;
-- via stacks through M7 join the M8 straps to the M6 straps below at a 12.5 um
-  pitch along each strap.
+- M9 straps (2 um, the widest the rules allow) run north-south in VDD and VSS
+  pairs every 6.25 um, eight pairs a bump pitch, so each bump's 16 um pad lands on
+  the three straps of its own rail beneath it;
+- M8 straps run east-west in the same 2 um pairs every 6.25 um;
+- via stacks through M7 join the M8 straps to the partitions' M6 supply pins,
+  whose columns stand 12.5 um apart, and to the spine's M6 straps (0.288 um every
+  2.7 um);
+- each queue macro has its own M5 straps every 1.08 um, joined to every M4
+  supply bar of the macro and to the spine's M6 straps.
 
-The partition grid is the M1 and M2 rails, M5 straps (0.12 um every 5.4 um) and
-M6 straps (32 nm every 1.536 um, one partition track in 24). The strap pattern is
-symmetric about the partition's horizontal centre line, so R0 and MX instances
-present the same rails to the top. The partition's supply pins are short M6
+The partition grid is the M1 and M2 rails, M5 straps (0.12 um, one of each rail
+every 2.5 um) and M6 straps (32 nm, one of each rail every 1.536 um, one partition
+track in 24, and every 0.768 um over the bank macros). The M5 straps stand under
+the columns of supply pins, a fifth of the pin pitch apart, so each pin feeds its
+M5 strap through the via beneath it. Over the macros a second set of M5 straps
+every 2.16 um joins every M4 supply bar of the macro. The top joins the pins by M7
+columns found from the abstract, so the denser straps over the macros need no
+symmetry about the centre line. The partition's supply pins are short M6
 shapes (0.8 um) only where the top's via stacks land, every 12.5 um, and the rest
 of each strap is partition grid with its own resistance. The partition's IR run
 feeds the partition at those shapes only, so the drop along its straps is counted
@@ -807,8 +841,11 @@ other than the RTL's authors, with its own reference model. It has ten runs:
      - BIST entry with a full queue and no pops, all 48 macros passing, then
        traffic
    * - ``bist_fault``
-     - one bank with a stuck data bit and one queue macro with a mask bit stuck
-       enabled, each reporting exactly its own fail bit
+     - one bank with a stuck data bit, one queue macro with a mask bit stuck
+       enabled and one with a coupling fault, each reporting exactly its own fail
+       bit. A rise of the coupled bit in word 1 sets it in word 0, which only the
+       descending read-0, write-1 element of March C- sees, and only when it runs
+       down to word 0.
    * - ``workload``
      - the power window and the sustained load stream, printing the figures of
        Malchin-LDS interface and the window's start and end

@@ -1,7 +1,10 @@
 TOP_BUILD := build/top
 TOP_PLATFORM := $(FLOW_HOME)/platforms/asap7
-TOP_THREADS ?= 4
-TOP_CPUS ?= 0-3
+# Each stage's thread count is fixed, so that a rebuild repeats the runs that were signed off.
+TOP_THREADS := 8
+TOP_CPUS := 0-7
+TOP_ROUTE_THREADS := 12
+TOP_ROUTE_CPUS := 0-11
 TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -threads $(TOP_THREADS) -no_init -exit
 
 # DFFHQx4 has no scan twin, so synthesis must not use it. The platform sets DONT_USE_CELLS
@@ -15,7 +18,6 @@ TOP_ORFS := taskset -c $(TOP_CPUS) $(MAKE) -f $(FLOW_HOME)/Makefile \
 # The partition's databases give the abstract once they exist. Pointing this at an empty folder gives the stand-in.
 TOP_PARTITION_BUILD ?= build/partition
 
-TOP_ROUTE_THREADS ?= $(TOP_THREADS)
 TOP_STAGE_ENV := PLATFORM_DIR=$(TOP_PLATFORM) TOP_BUILD=$(TOP_BUILD) ABSTRACT_DIR=$(TOP_BUILD)/abstract \
 	TOP_THREADS=$(TOP_THREADS) TOP_ROUTE_THREADS=$(TOP_ROUTE_THREADS) QT_QPA_PLATFORM=offscreen
 
@@ -27,6 +29,14 @@ define top_stage
 mkdir -p $(TOP_BUILD)/logs
 $(TOP_STAGE_ENV) /usr/bin/time -f "$(1) %e s %M kB" -a -o $(TOP_BUILD)/runtimes.txt \
 	$(TOP_OPENROAD) flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1
+endef
+
+# The detailed router's stages run on more threads.
+define top_route_stage
+mkdir -p $(TOP_BUILD)/logs
+$(TOP_STAGE_ENV) /usr/bin/time -f "$(1) %e s %M kB" -a -o $(TOP_BUILD)/runtimes.txt \
+	taskset -c $(TOP_ROUTE_CPUS) openroad -threads $(TOP_ROUTE_THREADS) -no_init -exit \
+	flow/top/$(1).tcl > $(TOP_BUILD)/logs/$(1).log 2>&1
 endef
 
 # PARTITION ABSTRACT
@@ -45,6 +55,23 @@ $(TOP_BUILD)/abstract/lds_partition.lef: flow/top/abstract.tcl $(TOP_BUILD)/abst
 
 top-abstract: $(TOP_BUILD)/abstract/lds_partition.lef
 
+# FINAL PARTITION VIEWS
+# The top is placed and routed only against the routed partition's own views, and its tree is balanced to the
+# insertion delay of the partition's final report, so all of them are prerequisites of the floorplan.
+$(PARTITION_BUILD)/reports/final_clock.txt: $(PARTITION_BUILD)/6_final.odb ;
+
+TOP_PARTITION_VIEWS := $(PARTITION_VIEWS)/lds_partition.lef $(PARTITION_VIEWS)/lds_partition_slow.lib \
+	$(PARTITION_VIEWS)/lds_partition_fast.lib $(PARTITION_BUILD)/6_final.gds $(PARTITION_BUILD)/reports/final_clock.txt
+
+$(TOP_BUILD)/abstract/final_views.txt: $(TOP_PARTITION_VIEWS) flow/top/abstract.tcl
+	mkdir -p $(@D)
+	for corner in fast slow; do \
+		$(TOP_STAGE_ENV) PARTITION_BUILD=$(PARTITION_BUILD) PARTITION_PORTS=none ABSTRACT_CORNER=$$corner \
+			$(TOP_OPENROAD) flow/top/abstract.tcl > $(TOP_BUILD)/abstract_$$corner.log 2>&1 || exit 1; \
+		grep -q "abstract from $(PARTITION_VIEWS)" $(TOP_BUILD)/abstract_$$corner.log || exit 1; \
+	done
+	md5sum $(TOP_PARTITION_VIEWS) > $@
+
 # SYNTHESIS
 $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/abstract/lds_partition.lef flow/top/config.mk constraints/lds_top.func.sdc \
 		$(wildcard rtl/*.v) rtl/lds_params.vh
@@ -55,7 +82,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/abstract/lds_partition.lef flow/top/config.
 top-synth: $(TOP_BUILD)/1_synth.v
 
 # PHYSICAL STAGES
-TOP_SETTINGS := flow/top/settings.tcl $(TOP_BUILD)/abstract/lds_partition.lef
+TOP_SETTINGS := flow/top/settings.tcl $(TOP_BUILD)/abstract/final_views.txt
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/1_synth.v flow/top/floorplan.tcl $(TOP_SETTINGS) constraints/lds_top.func.sdc
 	$(call top_stage,floorplan)
@@ -79,9 +106,12 @@ $(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tc
 	$(call top_stage,global_route)
 
 $(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/8_global_route.odb flow/top/detail_route.tcl
-	$(call top_stage,detail_route)
+	$(call top_route_stage,detail_route)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/9_detail_route.odb flow/top/final.tcl
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/9_detail_route.odb flow/top/eco.tcl flow/common/eco.tcl
+	$(call top_route_stage,eco)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/10_eco.odb flow/top/final.tcl
 	$(call top_stage,final)
 
 # GDS

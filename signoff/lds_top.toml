@@ -44,13 +44,14 @@ output_ns = [0.0, 5.0]
 
 # POWER
 # The workload's peak window (prefilled queues, conflict-free atomics on alternate banks, both queues popped every
-# cycle) gives the activity. The top is fed at its bumps, each a 16 um pad on its net's M9 strap.
+# cycle) gives the activity. The top is fed at its bumps, each a 16 um pad on the three M9 straps of its net
+# under it. The sources are written by flow/top/bump_sources.py from the power grid stage's bumps.csv.
 [power]
 workload = "test=workload"
 from_ns = "power_window_start_ns"
 to_ns = "power_window_end_ns"
-sources.VDD = [["M9", 26.160, 21.600], ["M9", 26.160, 25.600], ["M9", 26.160, 29.600], ["M9", 26.160, 33.600], ["M9", 26.160, 37.600], ["M9", 26.160, 121.600], ["M9", 26.160, 125.600], ["M9", 26.160, 129.600], ["M9", 26.160, 133.600], ["M9", 26.160, 137.600], ["M9", 26.160, 221.600], ["M9", 26.160, 225.600], ["M9", 26.160, 229.600], ["M9", 26.160, 233.600], ["M9", 26.160, 237.600], ["M9", 76.160, 71.600], ["M9", 76.160, 75.600], ["M9", 76.160, 79.600], ["M9", 76.160, 83.600], ["M9", 76.160, 87.600], ["M9", 76.160, 171.600], ["M9", 76.160, 175.600], ["M9", 76.160, 179.600], ["M9", 76.160, 183.600], ["M9", 76.160, 187.600], ["M9", 126.160, 21.600], ["M9", 126.160, 25.600], ["M9", 126.160, 29.600], ["M9", 126.160, 33.600], ["M9", 126.160, 37.600], ["M9", 126.160, 121.600], ["M9", 126.160, 125.600], ["M9", 126.160, 129.600], ["M9", 126.160, 133.600], ["M9", 126.160, 137.600], ["M9", 126.160, 221.600], ["M9", 126.160, 225.600], ["M9", 126.160, 229.600], ["M9", 126.160, 233.600], ["M9", 126.160, 237.600], ["M9", 176.160, 71.600], ["M9", 176.160, 75.600], ["M9", 176.160, 79.600], ["M9", 176.160, 83.600], ["M9", 176.160, 87.600], ["M9", 176.160, 171.600], ["M9", 176.160, 175.600], ["M9", 176.160, 179.600], ["M9", 176.160, 183.600], ["M9", 176.160, 187.600], ["M9", 226.160, 21.600], ["M9", 226.160, 25.600], ["M9", 226.160, 29.600], ["M9", 226.160, 33.600], ["M9", 226.160, 37.600], ["M9", 226.160, 121.600], ["M9", 226.160, 125.600], ["M9", 226.160, 129.600], ["M9", 226.160, 133.600], ["M9", 226.160, 137.600], ["M9", 226.160, 221.600], ["M9", 226.160, 225.600], ["M9", 226.160, 229.600], ["M9", 226.160, 233.600], ["M9", 226.160, 237.600], ["M9", 276.160, 71.600], ["M9", 276.160, 75.600], ["M9", 276.160, 79.600], ["M9", 276.160, 83.600], ["M9", 276.160, 87.600], ["M9", 276.160, 171.600], ["M9", 276.160, 175.600], ["M9", 276.160, 179.600], ["M9", 276.160, 183.600], ["M9", 276.160, 187.600], ["M9", 326.160, 21.600], ["M9", 326.160, 25.600], ["M9", 326.160, 29.600], ["M9", 326.160, 33.600], ["M9", 326.160, 37.600], ["M9", 326.160, 121.600], ["M9", 326.160, 125.600], ["M9", 326.160, 129.600], ["M9", 326.160, 133.600], ["M9", 326.160, 137.600], ["M9", 326.160, 221.600], ["M9", 326.160, 225.600], ["M9", 326.160, 229.600], ["M9", 326.160, 233.600], ["M9", 326.160, 237.600]]
-sources.VSS = [["M9", 29.160, 71.600], ["M9", 29.160, 75.600], ["M9", 29.160, 79.600], ["M9", 29.160, 83.600], ["M9", 29.160, 87.600], ["M9", 29.160, 171.600], ["M9", 29.160, 175.600], ["M9", 29.160, 179.600], ["M9", 29.160, 183.600], ["M9", 29.160, 187.600], ["M9", 79.160, 21.600], ["M9", 79.160, 25.600], ["M9", 79.160, 29.600], ["M9", 79.160, 33.600], ["M9", 79.160, 37.600], ["M9", 79.160, 121.600], ["M9", 79.160, 125.600], ["M9", 79.160, 129.600], ["M9", 79.160, 133.600], ["M9", 79.160, 137.600], ["M9", 79.160, 221.600], ["M9", 79.160, 225.600], ["M9", 79.160, 229.600], ["M9", 79.160, 233.600], ["M9", 79.160, 237.600], ["M9", 129.160, 71.600], ["M9", 129.160, 75.600], ["M9", 129.160, 79.600], ["M9", 129.160, 83.600], ["M9", 129.160, 87.600], ["M9", 129.160, 171.600], ["M9", 129.160, 175.600], ["M9", 129.160, 179.600], ["M9", 129.160, 183.600], ["M9", 129.160, 187.600], ["M9", 179.160, 21.600], ["M9", 179.160, 25.600], ["M9", 179.160, 29.600], ["M9", 179.160, 33.600], ["M9", 179.160, 37.600], ["M9", 179.160, 121.600], ["M9", 179.160, 125.600], ["M9", 179.160, 129.600], ["M9", 179.160, 133.600], ["M9", 179.160, 137.600], ["M9", 179.160, 221.600], ["M9", 179.160, 225.600], ["M9", 179.160, 229.600], ["M9", 179.160, 233.600], ["M9", 179.160, 237.600], ["M9", 229.160, 71.600], ["M9", 229.160, 75.600], ["M9", 229.160, 79.600], ["M9", 229.160, 83.600], ["M9", 229.160, 87.600], ["M9", 229.160, 171.600], ["M9", 229.160, 175.600], ["M9", 229.160, 179.600], ["M9", 229.160, 183.600], ["M9", 229.160, 187.600], ["M9", 279.160, 21.600], ["M9", 279.160, 25.600], ["M9", 279.160, 29.600], ["M9", 279.160, 33.600], ["M9", 279.160, 37.600], ["M9", 279.160, 121.600], ["M9", 279.160, 125.600], ["M9", 279.160, 129.600], ["M9", 279.160, 133.600], ["M9", 279.160, 137.600], ["M9", 279.160, 221.600], ["M9", 279.160, 225.600], ["M9", 279.160, 229.600], ["M9", 279.160, 233.600], ["M9", 279.160, 237.600], ["M9", 329.160, 71.600], ["M9", 329.160, 75.600], ["M9", 329.160, 79.600], ["M9", 329.160, 83.600], ["M9", 329.160, 87.600], ["M9", 329.160, 171.600], ["M9", 329.160, 175.600], ["M9", 329.160, 179.600], ["M9", 329.160, 183.600], ["M9", 329.160, 187.600]]
+sources.VDD = [["M9", 19.964, 21.600], ["M9", 19.964, 25.600], ["M9", 19.964, 29.600], ["M9", 19.964, 33.600], ["M9", 19.964, 37.600], ["M9", 26.214, 21.600], ["M9", 26.214, 25.600], ["M9", 26.214, 29.600], ["M9", 26.214, 33.600], ["M9", 26.214, 37.600], ["M9", 32.464, 21.600], ["M9", 32.464, 25.600], ["M9", 32.464, 29.600], ["M9", 32.464, 33.600], ["M9", 32.464, 37.600], ["M9", 19.964, 121.600], ["M9", 19.964, 125.600], ["M9", 19.964, 129.600], ["M9", 19.964, 133.600], ["M9", 19.964, 137.600], ["M9", 26.214, 121.600], ["M9", 26.214, 125.600], ["M9", 26.214, 129.600], ["M9", 26.214, 133.600], ["M9", 26.214, 137.600], ["M9", 32.464, 121.600], ["M9", 32.464, 125.600], ["M9", 32.464, 129.600], ["M9", 32.464, 133.600], ["M9", 32.464, 137.600], ["M9", 19.964, 221.600], ["M9", 19.964, 225.600], ["M9", 19.964, 229.600], ["M9", 19.964, 233.600], ["M9", 19.964, 237.600], ["M9", 26.214, 221.600], ["M9", 26.214, 225.600], ["M9", 26.214, 229.600], ["M9", 26.214, 233.600], ["M9", 26.214, 237.600], ["M9", 32.464, 221.600], ["M9", 32.464, 225.600], ["M9", 32.464, 229.600], ["M9", 32.464, 233.600], ["M9", 32.464, 237.600], ["M9", 69.964, 71.600], ["M9", 69.964, 75.600], ["M9", 69.964, 79.600], ["M9", 69.964, 83.600], ["M9", 69.964, 87.600], ["M9", 76.214, 71.600], ["M9", 76.214, 75.600], ["M9", 76.214, 79.600], ["M9", 76.214, 83.600], ["M9", 76.214, 87.600], ["M9", 82.464, 71.600], ["M9", 82.464, 75.600], ["M9", 82.464, 79.600], ["M9", 82.464, 83.600], ["M9", 82.464, 87.600], ["M9", 69.964, 171.600], ["M9", 69.964, 175.600], ["M9", 69.964, 179.600], ["M9", 69.964, 183.600], ["M9", 69.964, 187.600], ["M9", 76.214, 171.600], ["M9", 76.214, 175.600], ["M9", 76.214, 179.600], ["M9", 76.214, 183.600], ["M9", 76.214, 187.600], ["M9", 82.464, 171.600], ["M9", 82.464, 175.600], ["M9", 82.464, 179.600], ["M9", 82.464, 183.600], ["M9", 82.464, 187.600], ["M9", 119.964, 21.600], ["M9", 119.964, 25.600], ["M9", 119.964, 29.600], ["M9", 119.964, 33.600], ["M9", 119.964, 37.600], ["M9", 126.214, 21.600], ["M9", 126.214, 25.600], ["M9", 126.214, 29.600], ["M9", 126.214, 33.600], ["M9", 126.214, 37.600], ["M9", 132.464, 21.600], ["M9", 132.464, 25.600], ["M9", 132.464, 29.600], ["M9", 132.464, 33.600], ["M9", 132.464, 37.600], ["M9", 119.964, 121.600], ["M9", 119.964, 125.600], ["M9", 119.964, 129.600], ["M9", 119.964, 133.600], ["M9", 119.964, 137.600], ["M9", 126.214, 121.600], ["M9", 126.214, 125.600], ["M9", 126.214, 129.600], ["M9", 126.214, 133.600], ["M9", 126.214, 137.600], ["M9", 132.464, 121.600], ["M9", 132.464, 125.600], ["M9", 132.464, 129.600], ["M9", 132.464, 133.600], ["M9", 132.464, 137.600], ["M9", 119.964, 221.600], ["M9", 119.964, 225.600], ["M9", 119.964, 229.600], ["M9", 119.964, 233.600], ["M9", 119.964, 237.600], ["M9", 126.214, 221.600], ["M9", 126.214, 225.600], ["M9", 126.214, 229.600], ["M9", 126.214, 233.600], ["M9", 126.214, 237.600], ["M9", 132.464, 221.600], ["M9", 132.464, 225.600], ["M9", 132.464, 229.600], ["M9", 132.464, 233.600], ["M9", 132.464, 237.600], ["M9", 169.964, 71.600], ["M9", 169.964, 75.600], ["M9", 169.964, 79.600], ["M9", 169.964, 83.600], ["M9", 169.964, 87.600], ["M9", 176.214, 71.600], ["M9", 176.214, 75.600], ["M9", 176.214, 79.600], ["M9", 176.214, 83.600], ["M9", 176.214, 87.600], ["M9", 182.464, 71.600], ["M9", 182.464, 75.600], ["M9", 182.464, 79.600], ["M9", 182.464, 83.600], ["M9", 182.464, 87.600], ["M9", 169.964, 171.600], ["M9", 169.964, 175.600], ["M9", 169.964, 179.600], ["M9", 169.964, 183.600], ["M9", 169.964, 187.600], ["M9", 176.214, 171.600], ["M9", 176.214, 175.600], ["M9", 176.214, 179.600], ["M9", 176.214, 183.600], ["M9", 176.214, 187.600], ["M9", 182.464, 171.600], ["M9", 182.464, 175.600], ["M9", 182.464, 179.600], ["M9", 182.464, 183.600], ["M9", 182.464, 187.600], ["M9", 219.964, 21.600], ["M9", 219.964, 25.600], ["M9", 219.964, 29.600], ["M9", 219.964, 33.600], ["M9", 219.964, 37.600], ["M9", 226.214, 21.600], ["M9", 226.214, 25.600], ["M9", 226.214, 29.600], ["M9", 226.214, 33.600], ["M9", 226.214, 37.600], ["M9", 232.464, 21.600], ["M9", 232.464, 25.600], ["M9", 232.464, 29.600], ["M9", 232.464, 33.600], ["M9", 232.464, 37.600], ["M9", 219.964, 121.600], ["M9", 219.964, 125.600], ["M9", 219.964, 129.600], ["M9", 219.964, 133.600], ["M9", 219.964, 137.600], ["M9", 226.214, 121.600], ["M9", 226.214, 125.600], ["M9", 226.214, 129.600], ["M9", 226.214, 133.600], ["M9", 226.214, 137.600], ["M9", 232.464, 121.600], ["M9", 232.464, 125.600], ["M9", 232.464, 129.600], ["M9", 232.464, 133.600], ["M9", 232.464, 137.600], ["M9", 219.964, 221.600], ["M9", 219.964, 225.600], ["M9", 219.964, 229.600], ["M9", 219.964, 233.600], ["M9", 219.964, 237.600], ["M9", 226.214, 221.600], ["M9", 226.214, 225.600], ["M9", 226.214, 229.600], ["M9", 226.214, 233.600], ["M9", 226.214, 237.600], ["M9", 232.464, 221.600], ["M9", 232.464, 225.600], ["M9", 232.464, 229.600], ["M9", 232.464, 233.600], ["M9", 232.464, 237.600], ["M9", 269.964, 71.600], ["M9", 269.964, 75.600], ["M9", 269.964, 79.600], ["M9", 269.964, 83.600], ["M9", 269.964, 87.600], ["M9", 276.214, 71.600], ["M9", 276.214, 75.600], ["M9", 276.214, 79.600], ["M9", 276.214, 83.600], ["M9", 276.214, 87.600], ["M9", 282.464, 71.600], ["M9", 282.464, 75.600], ["M9", 282.464, 79.600], ["M9", 282.464, 83.600], ["M9", 282.464, 87.600], ["M9", 269.964, 171.600], ["M9", 269.964, 175.600], ["M9", 269.964, 179.600], ["M9", 269.964, 183.600], ["M9", 269.964, 187.600], ["M9", 276.214, 171.600], ["M9", 276.214, 175.600], ["M9", 276.214, 179.600], ["M9", 276.214, 183.600], ["M9", 276.214, 187.600], ["M9", 282.464, 171.600], ["M9", 282.464, 175.600], ["M9", 282.464, 179.600], ["M9", 282.464, 183.600], ["M9", 282.464, 187.600], ["M9", 319.964, 21.600], ["M9", 319.964, 25.600], ["M9", 319.964, 29.600], ["M9", 319.964, 33.600], ["M9", 319.964, 37.600], ["M9", 326.214, 21.600], ["M9", 326.214, 25.600], ["M9", 326.214, 29.600], ["M9", 326.214, 33.600], ["M9", 326.214, 37.600], ["M9", 332.464, 21.600], ["M9", 332.464, 25.600], ["M9", 332.464, 29.600], ["M9", 332.464, 33.600], ["M9", 332.464, 37.600], ["M9", 319.964, 121.600], ["M9", 319.964, 125.600], ["M9", 319.964, 129.600], ["M9", 319.964, 133.600], ["M9", 319.964, 137.600], ["M9", 326.214, 121.600], ["M9", 326.214, 125.600], ["M9", 326.214, 129.600], ["M9", 326.214, 133.600], ["M9", 326.214, 137.600], ["M9", 332.464, 121.600], ["M9", 332.464, 125.600], ["M9", 332.464, 129.600], ["M9", 332.464, 133.600], ["M9", 332.464, 137.600], ["M9", 319.964, 221.600], ["M9", 319.964, 225.600], ["M9", 319.964, 229.600], ["M9", 319.964, 233.600], ["M9", 319.964, 237.600], ["M9", 326.214, 221.600], ["M9", 326.214, 225.600], ["M9", 326.214, 229.600], ["M9", 326.214, 233.600], ["M9", 326.214, 237.600], ["M9", 332.464, 221.600], ["M9", 332.464, 225.600], ["M9", 332.464, 229.600], ["M9", 332.464, 233.600], ["M9", 332.464, 237.600]]
+sources.VSS = [["M9", 22.964, 71.600], ["M9", 22.964, 75.600], ["M9", 22.964, 79.600], ["M9", 22.964, 83.600], ["M9", 22.964, 87.600], ["M9", 29.214, 71.600], ["M9", 29.214, 75.600], ["M9", 29.214, 79.600], ["M9", 29.214, 83.600], ["M9", 29.214, 87.600], ["M9", 35.464, 71.600], ["M9", 35.464, 75.600], ["M9", 35.464, 79.600], ["M9", 35.464, 83.600], ["M9", 35.464, 87.600], ["M9", 22.964, 171.600], ["M9", 22.964, 175.600], ["M9", 22.964, 179.600], ["M9", 22.964, 183.600], ["M9", 22.964, 187.600], ["M9", 29.214, 171.600], ["M9", 29.214, 175.600], ["M9", 29.214, 179.600], ["M9", 29.214, 183.600], ["M9", 29.214, 187.600], ["M9", 35.464, 171.600], ["M9", 35.464, 175.600], ["M9", 35.464, 179.600], ["M9", 35.464, 183.600], ["M9", 35.464, 187.600], ["M9", 72.964, 21.600], ["M9", 72.964, 25.600], ["M9", 72.964, 29.600], ["M9", 72.964, 33.600], ["M9", 72.964, 37.600], ["M9", 79.214, 21.600], ["M9", 79.214, 25.600], ["M9", 79.214, 29.600], ["M9", 79.214, 33.600], ["M9", 79.214, 37.600], ["M9", 85.464, 21.600], ["M9", 85.464, 25.600], ["M9", 85.464, 29.600], ["M9", 85.464, 33.600], ["M9", 85.464, 37.600], ["M9", 72.964, 121.600], ["M9", 72.964, 125.600], ["M9", 72.964, 129.600], ["M9", 72.964, 133.600], ["M9", 72.964, 137.600], ["M9", 79.214, 121.600], ["M9", 79.214, 125.600], ["M9", 79.214, 129.600], ["M9", 79.214, 133.600], ["M9", 79.214, 137.600], ["M9", 85.464, 121.600], ["M9", 85.464, 125.600], ["M9", 85.464, 129.600], ["M9", 85.464, 133.600], ["M9", 85.464, 137.600], ["M9", 72.964, 221.600], ["M9", 72.964, 225.600], ["M9", 72.964, 229.600], ["M9", 72.964, 233.600], ["M9", 72.964, 237.600], ["M9", 79.214, 221.600], ["M9", 79.214, 225.600], ["M9", 79.214, 229.600], ["M9", 79.214, 233.600], ["M9", 79.214, 237.600], ["M9", 85.464, 221.600], ["M9", 85.464, 225.600], ["M9", 85.464, 229.600], ["M9", 85.464, 233.600], ["M9", 85.464, 237.600], ["M9", 122.964, 71.600], ["M9", 122.964, 75.600], ["M9", 122.964, 79.600], ["M9", 122.964, 83.600], ["M9", 122.964, 87.600], ["M9", 129.214, 71.600], ["M9", 129.214, 75.600], ["M9", 129.214, 79.600], ["M9", 129.214, 83.600], ["M9", 129.214, 87.600], ["M9", 135.464, 71.600], ["M9", 135.464, 75.600], ["M9", 135.464, 79.600], ["M9", 135.464, 83.600], ["M9", 135.464, 87.600], ["M9", 122.964, 171.600], ["M9", 122.964, 175.600], ["M9", 122.964, 179.600], ["M9", 122.964, 183.600], ["M9", 122.964, 187.600], ["M9", 129.214, 171.600], ["M9", 129.214, 175.600], ["M9", 129.214, 179.600], ["M9", 129.214, 183.600], ["M9", 129.214, 187.600], ["M9", 135.464, 171.600], ["M9", 135.464, 175.600], ["M9", 135.464, 179.600], ["M9", 135.464, 183.600], ["M9", 135.464, 187.600], ["M9", 172.964, 21.600], ["M9", 172.964, 25.600], ["M9", 172.964, 29.600], ["M9", 172.964, 33.600], ["M9", 172.964, 37.600], ["M9", 179.214, 21.600], ["M9", 179.214, 25.600], ["M9", 179.214, 29.600], ["M9", 179.214, 33.600], ["M9", 179.214, 37.600], ["M9", 185.464, 21.600], ["M9", 185.464, 25.600], ["M9", 185.464, 29.600], ["M9", 185.464, 33.600], ["M9", 185.464, 37.600], ["M9", 172.964, 121.600], ["M9", 172.964, 125.600], ["M9", 172.964, 129.600], ["M9", 172.964, 133.600], ["M9", 172.964, 137.600], ["M9", 179.214, 121.600], ["M9", 179.214, 125.600], ["M9", 179.214, 129.600], ["M9", 179.214, 133.600], ["M9", 179.214, 137.600], ["M9", 185.464, 121.600], ["M9", 185.464, 125.600], ["M9", 185.464, 129.600], ["M9", 185.464, 133.600], ["M9", 185.464, 137.600], ["M9", 172.964, 221.600], ["M9", 172.964, 225.600], ["M9", 172.964, 229.600], ["M9", 172.964, 233.600], ["M9", 172.964, 237.600], ["M9", 179.214, 221.600], ["M9", 179.214, 225.600], ["M9", 179.214, 229.600], ["M9", 179.214, 233.600], ["M9", 179.214, 237.600], ["M9", 185.464, 221.600], ["M9", 185.464, 225.600], ["M9", 185.464, 229.600], ["M9", 185.464, 233.600], ["M9", 185.464, 237.600], ["M9", 222.964, 71.600], ["M9", 222.964, 75.600], ["M9", 222.964, 79.600], ["M9", 222.964, 83.600], ["M9", 222.964, 87.600], ["M9", 229.214, 71.600], ["M9", 229.214, 75.600], ["M9", 229.214, 79.600], ["M9", 229.214, 83.600], ["M9", 229.214, 87.600], ["M9", 235.464, 71.600], ["M9", 235.464, 75.600], ["M9", 235.464, 79.600], ["M9", 235.464, 83.600], ["M9", 235.464, 87.600], ["M9", 222.964, 171.600], ["M9", 222.964, 175.600], ["M9", 222.964, 179.600], ["M9", 222.964, 183.600], ["M9", 222.964, 187.600], ["M9", 229.214, 171.600], ["M9", 229.214, 175.600], ["M9", 229.214, 179.600], ["M9", 229.214, 183.600], ["M9", 229.214, 187.600], ["M9", 235.464, 171.600], ["M9", 235.464, 175.600], ["M9", 235.464, 179.600], ["M9", 235.464, 183.600], ["M9", 235.464, 187.600], ["M9", 272.964, 21.600], ["M9", 272.964, 25.600], ["M9", 272.964, 29.600], ["M9", 272.964, 33.600], ["M9", 272.964, 37.600], ["M9", 279.214, 21.600], ["M9", 279.214, 25.600], ["M9", 279.214, 29.600], ["M9", 279.214, 33.600], ["M9", 279.214, 37.600], ["M9", 285.464, 21.600], ["M9", 285.464, 25.600], ["M9", 285.464, 29.600], ["M9", 285.464, 33.600], ["M9", 285.464, 37.600], ["M9", 272.964, 121.600], ["M9", 272.964, 125.600], ["M9", 272.964, 129.600], ["M9", 272.964, 133.600], ["M9", 272.964, 137.600], ["M9", 279.214, 121.600], ["M9", 279.214, 125.600], ["M9", 279.214, 129.600], ["M9", 279.214, 133.600], ["M9", 279.214, 137.600], ["M9", 285.464, 121.600], ["M9", 285.464, 125.600], ["M9", 285.464, 129.600], ["M9", 285.464, 133.600], ["M9", 285.464, 137.600], ["M9", 272.964, 221.600], ["M9", 272.964, 225.600], ["M9", 272.964, 229.600], ["M9", 272.964, 233.600], ["M9", 272.964, 237.600], ["M9", 279.214, 221.600], ["M9", 279.214, 225.600], ["M9", 279.214, 229.600], ["M9", 279.214, 233.600], ["M9", 279.214, 237.600], ["M9", 285.464, 221.600], ["M9", 285.464, 225.600], ["M9", 285.464, 229.600], ["M9", 285.464, 233.600], ["M9", 285.464, 237.600], ["M9", 322.964, 71.600], ["M9", 322.964, 75.600], ["M9", 322.964, 79.600], ["M9", 322.964, 83.600], ["M9", 322.964, 87.600], ["M9", 329.214, 71.600], ["M9", 329.214, 75.600], ["M9", 329.214, 79.600], ["M9", 329.214, 83.600], ["M9", 329.214, 87.600], ["M9", 335.464, 71.600], ["M9", 335.464, 75.600], ["M9", 335.464, 79.600], ["M9", 335.464, 83.600], ["M9", 335.464, 87.600], ["M9", 322.964, 171.600], ["M9", 322.964, 175.600], ["M9", 322.964, 179.600], ["M9", 322.964, 183.600], ["M9", 322.964, 187.600], ["M9", 329.214, 171.600], ["M9", 329.214, 175.600], ["M9", 329.214, 179.600], ["M9", 329.214, 183.600], ["M9", 329.214, 187.600], ["M9", 335.464, 171.600], ["M9", 335.464, 175.600], ["M9", 335.464, 179.600], ["M9", 335.464, 183.600], ["M9", 335.464, 187.600]]
 
 # MACROS
 [[macro]]

@@ -1,7 +1,7 @@
 import csv
 import sys
 
-# Each bump is a 16 um pad on its own net's M9 strap, fed at points every 4 um along the strap under the pad.
+# Each row is one M9 strap under a bump's 16 um pad, fed at points every 4 um along the strap under the pad.
 PAD = 16.0
 STEP = 4.0
 

@@ -143,6 +143,46 @@ dict for {key iterms} $queue_clocks {
     incr index
 }
 
+# DISTANT SINKS
+# Sinks far from their leaf buffer (the ring reset synchronizer stands at the west edge by its port, 100 um from its
+# leaf) get a buffer of their own beside them, fed from the net above that leaf like the queue macros.
+set reach [expr {round($clock_leaf_reach * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $clock_delay_buffer]
+set index 0
+set leaf_buffers [lmap inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} continue
+    set inst
+}]
+foreach inst $leaf_buffers {
+    lassign [$inst getLocation] leaf_x leaf_y
+    set far {}
+    foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $leaf_x) + abs($y - $leaf_y) > $reach} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $far {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block $buffer_master distant_clock_buffer$index]
+    set net [odb::dbNet_create $block distant_clock$index]
+    $net setSigType CLOCK
+    [$buffer getFirstOutput] connect $net
+    foreach iterm $far { $iterm connect $net }
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    $buffer setLocation [expr {round($sum_x / [llength $far])}] [expr {round($sum_y / [llength $far])}]
+    $buffer setPlacementStatus PLACED
+    puts "[llength $far] sinks of [$inst getName] moved to distant_clock_buffer$index"
+    incr index
+}
+detailed_placement
+estimate_parasitics -placement
+
 # PARTITION CLOCKS
 # The partition's registers must be clocked like the top's, so its clock pins lead the top's mean register arrival by
 # the partition's own insertion delay. Each clock feeds the partitions from a root buffer in the spine between them, a
@@ -250,10 +290,8 @@ report_clock_arrivals $build_dir/reports/7_cts_clock_before_repair.rpt
 # REPAIR
 # The clock gate copies stretch each gate's enable net over the spine, and placement's repair saw only the first gate.
 repair_design
-repair_timing -setup -setup_margin $setup_margin
-unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_dont_use $hold_cells
+repair_setup_modes $setup_margin
+repair_hold_modes
 
 # LEGALIZE
 detailed_placement

@@ -3,7 +3,8 @@ set_thread_count $threads
 
 read_libraries
 read_db $build_dir/5_global_place.odb
-read_sdc $constraints_dir/$design.func.sdc
+read_constraints func
+set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -14,7 +15,7 @@ detailed_placement
 # Legalizing moves the long request and grant paths by a few microns, so timing is repaired once more on legal
 # positions and the changed cells are placed again.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_modes $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

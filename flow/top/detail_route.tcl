@@ -19,8 +19,7 @@ puts "partition M6 obstruction: [llength [partition_m6_bands]] bands"
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-detailed_route -output_drc $build_dir/reports/9_detail_route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter $route_iterations -save_guide_updates -verbose 1
+detailed_route -output_drc $build_dir/reports/9_detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1
 check_antennas
 
 write_db $build_dir/9_detail_route.odb

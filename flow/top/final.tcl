@@ -2,7 +2,7 @@ source flow/top/settings.tcl
 set_thread_count $threads
 
 read_libraries {slow fast}
-read_db $build_dir/9_detail_route.odb
+read_db $build_dir/10_eco.odb
 
 # FILL
 filler_placement $filler_cells

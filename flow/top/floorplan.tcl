@@ -79,10 +79,11 @@ foreach entry $partitions {
 set m6 [$tech findLayer M6]
 set m6_grid [$block findTrackGrid $m6]
 lassign [$m6_grid getGridPatternY 0] origin count pitch
-set bands [lsort -real -index 1 [partition_m6_bands]]
+# A band is cut where the partition's supply pins lie, so the gaps are taken between the bands' rows.
+set rows [lsort -unique -real -index 0 [lmap band [partition_m6_bands] { list [lindex $band 1] [lindex $band 3] }]]
 set free {}
-foreach below [lrange $bands 0 end-1] above [lrange $bands 1 end] {
-    lappend free [expr {([lindex $below 3] + [lindex $above 1]) / 2}]
+foreach below [lrange $rows 0 end-1] above [lrange $rows 1 end] {
+    lappend free [expr {([lindex $below 1] + [lindex $above 0]) / 2}]
 }
 set phases {}
 foreach entry $partitions {

@@ -4,7 +4,8 @@ set_thread_count $threads
 
 read_libraries
 read_db $build_dir/4_scan.odb
-read_sdc $constraints_dir/$design.func.sdc
+read_constraints func
+set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
@@ -15,11 +16,13 @@ global_placement -density $place_density -timing_driven -routability_driven
 foreach chain [stitch_scan_chains $scan_chains] { puts "scan chain $chain" }
 
 # ELECTRICAL REPAIR
+# Every port gets its own buffer, so a port's load is one pin and its wire stays at the edge.
 estimate_parasitics -placement
+buffer_ports
 repair_design
 
 # TIMING REPAIR
-repair_timing -setup -setup_margin $setup_margin
+repair_setup_modes $setup_margin
 report_worst_slack -max
 report_tns
 

@@ -17,7 +17,6 @@ set reports $build_dir/reports
 adjust_partition_m6
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/8_global_route_congestion.rpt \
     -verbose
-write_db $build_dir/8_global_route.odb
 report_centre_cut $reports/8_global_route_centre_cut.rpt
 
 # TIMING
@@ -31,8 +30,21 @@ report_checks -path_delay min -format full_clock_expanded -digits 1 >> $reports/
 report_corner_slack
 report_tns
 
-# Timing repair on global-route parasitics ran for over 25 minutes at the top without finishing its first pass, so
-# setup and hold stand here as the clock tree stage left them.
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_global_route_electrical_before_repair.rpt
+
+# REPAIR
+# Routed spine nets are longer than their placement estimates, so slew, setup and hold are repaired once more on
+# the global route, and the repaired nets are routed again.
+global_route -start_incremental -allow_congestion
+repair_design
+repair_setup_modes 0
+repair_hold_modes
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_global_route_congestion_repaired.rpt
+write_db $build_dir/8_global_route.odb
+estimate_parasitics -global_routing
+report_corner_slack
+report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_global_route_electrical.rpt
 
 # CONGESTION MAP

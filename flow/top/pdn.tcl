@@ -31,16 +31,18 @@ set pair_offset [expr {($bump_strap_width + $bump_strap_spacing) / 2}]
 set m9_offset [expr {fmod($bump_x0 - $pair_offset, $strap_pitch)}]
 set m8_offset [expr {fmod($bump_y0 - $pair_offset, $strap_pitch)}]
 
+# A bump's pad covers every strap of its own net within half a pad of its centre, one row of the file each.
 set bump_file [open $build_dir/bumps.csv w]
 puts $bump_file "net,x_um,y_um,strap_x_um"
 for {set column 0} {$column < $columns} {incr column} {
     for {set row 0} {$row < $rows} {incr row} {
         set x [expr {$bump_x0 + $column * $bump_pitch}]
         set y [expr {$bump_y0 + $row * $bump_pitch}]
-        if {($column + $row) % 2 == 0} {
-            puts $bump_file [format "VDD,%.3f,%.3f,%.3f" $x $y [expr {$x - $pair_offset}]]
-        } else {
-            puts $bump_file [format "VSS,%.3f,%.3f,%.3f" $x $y [expr {$x + $pair_offset}]]
+        set net [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+        set strap [expr {$net eq "VDD" ? $x - $pair_offset : $x + $pair_offset}]
+        for {set step -2} {$step <= 2} {incr step} {
+            set strap_x [expr {$strap + $step * $strap_pitch}]
+            if {abs($strap_x - $x) <= $bump_pad / 2} { puts $bump_file [format "%s,%.3f,%.3f,%.3f" $net $x $y $strap_x] }
         }
     }
 }
@@ -69,9 +71,13 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # QUEUE MACROS
-# Their supply pins are M4 bars across the macro, reached by the spine's M5 straps.
+# Their supply pins are M4 bars across the macro. Each macro draws about 5.6 mW, so it has its own M5 straps every
+# 1.08 um, joined to every bar and to the spine's M6 straps.
 define_pdn_grid -name queue -voltage_domains CORE -macro -cells $queue_master -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid queue -layer M5 -width $m5_strap_width -spacing $queue_m5_spacing -pitch $queue_m5_pitch -offset 0.3 \
+    -starts_with POWER
 add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}
 
 # PARTITIONS
 # The partition brings its supply out as short M6 pins. M7 straps are laid over each column of them and joined to

@@ -62,6 +62,26 @@ proc read_constraints {mode} {
     set_false_path -from [get_ports $::scan_enable_port]
 }
 
+# Setup is repaired in func and then in the self-test, whose BIST write-data paths func never times. The session
+# ends in func.
+proc repair_setup_modes {margin args} {
+    foreach mode {func bist} {
+        read_constraints $mode
+        repair_timing -setup -setup_margin $margin {*}$args
+    }
+    read_constraints func
+}
+
+proc repair_hold_modes {} {
+    unset_dont_use $::hold_cells
+    foreach mode {func bist} {
+        read_constraints $mode
+        repair_timing -hold -hold_margin $::hold_margin -setup_margin 0
+    }
+    read_constraints func
+    set_dont_use $::hold_cells
+}
+
 proc report_corner_slack {} {
     foreach corner {slow fast} {
         foreach delay {max min} {
@@ -219,12 +239,15 @@ set m5_strap_spacing 0.072
 set m5_strap_pitch 5.4
 set m6_strap_width 0.288
 set m6_strap_spacing 0.096
-set m6_strap_pitch 5.4
+set m6_strap_pitch 2.7
 set m7_strap_width 0.544
 set m7_strap_pitch 10.8
-set bump_strap_width 2.0
-set bump_strap_pitch 12.5
+set bump_strap_width 2.0 ;# the widest M8 and M9 wire the rules allow
 set bump_strap_spacing 1.0
+set bump_strap_pitch 6.25 ;# eight pairs a bump pitch, so a pad covers three straps of its net
+set bump_pad 16.0
+set queue_m5_pitch 1.08
+set queue_m5_spacing 0.42
 
 # SCAN
 set scan_enable_port scan_en
@@ -248,6 +271,7 @@ set clock_gate_span 60.0 ;# registers of one clock gate copy lie within this wid
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_reach 40.0 ;# um from a leaf buffer beyond which a sink gets its own buffer
 set queue_clock_buffer BUFx12_ASAP7_75t_L
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set partition_insertion {core_clk {slow 265.5 fast 149.5} ring_clk {slow 143.4 fast 74.8}} ;# until the report below exists
@@ -263,8 +287,8 @@ set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
 set partition_m6_adjustment 0.67 ;# two of every three M6 tracks over a partition are its own
-set route_iterations 1 ;# two passes, counted from 0; the first takes 30 minutes at ten threads
 set route_threads [expr {[info exists ::env(TOP_ROUTE_THREADS)] ? $::env(TOP_ROUTE_THREADS) : $threads}]
+set eco_route_iterations 64
 set filler_cells {}
 foreach flavor {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$flavor }

@@ -1,0 +1,41 @@
+source flow/top/settings.tcl
+source flow/common/eco.tcl
+set_thread_count $route_threads
+
+read_libraries {slow fast}
+read_db $build_dir/9_detail_route.odb
+set ::clock_tree_built 1
+read_constraints func
+set_dont_use $dont_use_cells
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+set reports $build_dir/reports
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/9_detail_route.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/9_detail_route.spef }
+read_constraints func
+report_corner_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_electrical_before.rpt
+
+# REPAIR
+set snapshot [eco_snapshot]
+adjust_partition_m6
+global_route -start_incremental -allow_congestion
+repair_design
+repair_setup_modes 0
+repair_hold_modes
+set rerouted [eco_route $snapshot $eco_route_iterations $reports/10_eco_drc.rpt]
+check_antennas
+write_db $build_dir/10_eco.odb
+
+# TIMING AFTER THE REPAIR
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/10_eco.spef
+foreach corner {slow fast} { read_spef -corner $corner $build_dir/10_eco.spef }
+report_corner_slack
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_electrical.rpt
+puts "eco: $rerouted nets rerouted"
