@@ -84,6 +84,7 @@
    "+test=bist",
    "+test=bist_fault +stuck_scope=u_partition2 +stuck_ram=u_bank5 +stuck_bit=17",
    "+test=bist_fault +stuck_scope=u_queue_b +stuck_ram=u_ram3 +stuck_mask_bit=17",
+   "+test=bist_fault +stuck_scope=u_queue_a +stuck_ram=u_ram6 +coupling_bit=9",
    "+test=workload"
   ],
   "timescale": "1ns/1ps"

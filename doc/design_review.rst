@@ -231,5 +231,5 @@ named by their plusarg.
        pattern from it. The merge selects the pattern by that pair's state for
        the whole run, so the write strobe drives only the address and the
        enables. Fail bits and done follow the same cycles as before.
-     - ``+test=bist``, both ``+test=bist_fault`` runs, top timing reports in
-       bist mode
+     - ``+test=bist``, the three ``+test=bist_fault`` runs, top timing reports
+       in bist mode

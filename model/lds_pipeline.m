@@ -347,6 +347,10 @@ end;
 -- CLOCK
 -- One firing is one edge of core_clk. Stages are updated from the back of the
 -- pipeline to the front, so each stage reads the value from before the edge.
+-- Edges count from the accepting edge, as in the pipeline table of Malchin-LDS
+-- interface. The RTL starts an instruction at its first pass (edge 2 at the
+-- earliest). The model takes it from the buffer one firing before its first
+-- grant, so its watermark test and entry reservation come one edge early.
 ruleset send: send_t; pop_a: boolean; pop_b: boolean; event: event_t do
 rule "clock"
   (send = SEND_NONE) = (staging = 0)
@@ -420,7 +424,7 @@ begin
     end;
   end;
 
-  -- commit, edge 8
+  -- commit, edge 9
   if tag7.valid & tag7.ret & tag7.last then
     q := tag7.queue;
     e := tag7.entry;
@@ -445,7 +449,7 @@ begin
     end;
   end;
 
-  -- queue write, edge 7
+  -- queue write, edge 8
   tag7 := tag6;
   if tag6.valid & tag6.ret then
     q := tag6.queue;
@@ -466,12 +470,12 @@ begin
     queue[q].state[e] := ENTRY_FILLED;
   end;
 
-  -- merge register, edge 6
+  -- merge register, edge 7
   tag6 := tag5;
   merge_mask := ret_mask;
   merge_data := ret_data;
 
-  -- return crossbar into lane order, edge 5
+  -- return crossbar into lane order, edge 6
   tag5 := tag4;
   undefine ret_data;
   for n: lane_t do
@@ -484,7 +488,7 @@ begin
     end;
   end;
 
-  -- read data and atomic write, edge 4
+  -- read data and atomic write, edge 5
   tag4 := tag3;
   for b: bank_t do
     back_valid[b] := bank_valid[b];
@@ -506,7 +510,7 @@ begin
     end;
   end;
 
-  -- bank crossbar and macro access, edge 3
+  -- bank crossbar and macro access, edge 4
   tag3 := tag2;
   for b: bank_t do
     bank_valid[b] := part_grant[b];
@@ -528,7 +532,7 @@ begin
     end;
   end;
 
-  -- partition input registers, edge 2
+  -- partition input registers, edge 3
   tag2 := tag1;
   part_grant := issue_grant;
   part_index := issue_index;
@@ -538,7 +542,7 @@ begin
     undefine lane_reg;
   end;
 
-  -- grant, edge 1
+  -- grant, edge 2
   for b: bank_t do
     granted[b] := false;
     atomic[b] := false;
@@ -608,7 +612,7 @@ begin
     undefine first;
   end;
 
-  -- scheduler start, with the in-order reference
+  -- scheduler start, edge 1, with the in-order reference
   if start & !active then
     current := buffer[0];
     buffer[0] := buffer[1];

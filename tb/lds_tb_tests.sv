@@ -682,7 +682,10 @@
     quiesce();
   endtask
 
-  // Expects exactly the fail bit of the macro that the fault plusargs select.
+  // Expects exactly the fail bit of the macro that the fault plusargs select. A
+  // coupling fault from word 1 to word 0 (+coupling_bit) shows only in the
+  // descending read-0, write-1 element of March C-, so its fail bit also shows
+  // that this element runs all the way down to word 0.
   task automatic test_bist_fault();
     string            scope;
     string            ram;

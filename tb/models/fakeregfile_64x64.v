@@ -13,6 +13,8 @@ module fakeregfile_64x64 (
 reg [63:0]      mem [0:63];
 reg [63:0]      stuck_ones;
 reg [63:0]      stuck_enables;
+reg [63:0]      coupled;            // bits of word 1 whose rise sets the same bit of word 0
+reg [63:0]      written;
 reg [8*256-1:0] path;
 reg [8*64-1:0]  scope_text;
 reg [8*64-1:0]  ram_text;
@@ -63,10 +65,12 @@ function contains;
 endfunction
 
 // FAULT SELECTION
-// A missing +stuck_scope or +stuck_ram string is empty and matches every instance.
+// +stuck_scope and +stuck_ram pick the macro for every fault kind, the coupling
+// fault too. A missing string is empty and matches every instance.
 initial begin
     stuck_ones = 64'd0;
     stuck_enables = 64'd0;
+    coupled = 64'd0;
     scope_text = 0;
     ram_text = 0;
     $sformat(path, "%m");
@@ -85,14 +89,25 @@ initial begin
             stuck_enables[stuck_bit] = 1'b1;
             $display("%m: write mask bit %0d stuck enabled", stuck_bit);
         end
+        if ($value$plusargs("coupling_bit=%d", stuck_bit)) begin
+            coupled[stuck_bit] = 1'b1;
+            $display("%m: a rise of bit %0d in word 1 sets it in word 0", stuck_bit);
+        end
     end
 end
 
 // WRITE PORT
-// The stuck data bit is written only where the mask enables it.
+// The stuck data bit is written only where the mask enables it. The coupling
+// fault is idempotent: a write that takes a coupled bit of word 1 from 0 to 1
+// forces that bit of word 0 to 1. March C- sees it only in its descending
+// read-0, write-1 element, which writes word 1 just before it reads word 0.
 always @(posedge wclk) begin
     if (wen_in === 1'b1 && ^waddr_in !== 1'bx) begin
-        mem[waddr_in] <= (mem[waddr_in] & ~write_enables) | (write_bits & write_enables);
+        written = (mem[waddr_in] & ~write_enables) | (write_bits & write_enables);
+        mem[waddr_in] <= written;
+        if (waddr_in == 6'd1) begin
+            mem[0] <= mem[0] | (coupled & ~mem[1] & written);
+        end
     end else if (wen_in !== 1'b0) begin
         for (word = 0; word < 64; word = word + 1) begin
             mem[word] <= {64{1'bx}};
