@@ -21,7 +21,8 @@ PARTITION_LEFS := $(PARTITION_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 	$(PARTITION_PLATFORM)/lef/fakeram7_256x32.lef
 PARTITION_GDS := $(foreach vt,R L SL,$(PARTITION_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 PARTITION_GDS_EMPTY := fakeram7_256x32
-PARTITION_SDC := $(wildcard constraints/lds_partition.*.sdc)
+# The stages read the mode constraints; the views constraints only the timing views.
+PARTITION_SDC := $(filter-out %.views.sdc,$(wildcard constraints/lds_partition.*.sdc))
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-eco partition-final \
 	partition-views partition-pictures partition-all partition-report partition-report-final partition-floorplan-check floorplan-check
@@ -117,7 +118,7 @@ $(PARTITION_VIEWS)/lds_partition.lef: $(PARTITION_BUILD)/6_final.odb flow/partit
 	VIEW_CORNER= $(PARTITION_OPENROAD) -log $(PARTITION_BUILD)/logs/views.log flow/partition/views.tcl
 
 $(PARTITION_VIEWS)/lds_partition_%.lib: $(PARTITION_BUILD)/6_final.odb flow/partition/views.tcl flow/partition/open.tcl \
-		$(PARTITION_FLOW) constraints/lds_partition.func.sdc
+		$(PARTITION_FLOW) constraints/lds_partition.views.sdc
 	mkdir -p $(PARTITION_VIEWS)
 	VIEW_CORNER=$* $(PARTITION_OPENROAD) -log $(PARTITION_BUILD)/logs/views_$*.log flow/partition/views.tcl
 

@@ -8,7 +8,8 @@ file mkdir $out
 
 # GLOBAL ROUTE
 set_routing_capacity
-global_route -congestion_report_file $out/grt_congestion.rpt -verbose -allow_congestion
+global_route -congestion_report_file $out/grt_congestion.rpt -verbose -allow_congestion \
+    -congestion_iterations $route_congestion_iterations
 estimate_parasitics -global_routing
 read_constraints func 1
 report_checks -path_delay max -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 \
@@ -17,14 +18,16 @@ report_checks -path_delay min -format full_clock_expanded -digits 1 >> $out/grt_
 
 # REPAIR
 # A repaired net can take a new detour once it is routed again, so repair and the incremental route alternate until
-# slack and slew hold.
-for {set round 1} {$round <= 4} {incr round} {
+# slack and slew hold. Each incremental route spends its rounds on the crossbar band's few overflowed edges, so it
+# gets fewer of them.
+for {set round 1} {$round <= 2} {incr round} {
     repair_design
     repair_timing -setup -setup_margin $route_setup_margin
     repair_hold
     global_route -start_incremental
     detailed_placement
-    global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired_$round.rpt
+    global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired_$round.rpt \
+        -allow_congestion -congestion_iterations $repair_congestion_iterations
     estimate_parasitics -global_routing
     set setup [sta::worst_slack_cmd max]
     set hold [sta::worst_slack_cmd min]

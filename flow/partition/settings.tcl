@@ -86,6 +86,9 @@ set min_clock_layer M4
 set routing_adjustments {M2 0.45 M3 0.35 M4 0.1 M5 0.3 M6 0}
 # Routed detours cost 80 ps against the global-route estimate in the last run
 set route_setup_margin 80
+# At these capacities the crossbar band keeps a few overflowed edges, and each round of rip-up takes 25 to 40 s
+set route_congestion_iterations 30
+set repair_congestion_iterations 8
 set eco_route_iterations 64
 set eco_setup_margin 10
 

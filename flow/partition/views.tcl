@@ -84,4 +84,26 @@ if {$corner eq ""} {
     set_propagated_clock [all_clocks]
     read_spef $build_dir/6_final.spef
     write_timing_model -library_name lds_partition_$corner -cell_name lds_partition $views/lds_partition_$corner.lib
+
+    # INPUT SLEW LIMIT
+    # Each data input and input bus takes the slew at which the arcs were written as its max_transition.
+    set channel [open $views/lds_partition_$corner.lib]
+    set text [read $channel]
+    close $channel
+    set limited 0
+    set lines {}
+    set group ""
+    foreach line [split $text "\n"] {
+        lappend lines $line
+        if {[regexp {^\s*(?:pin|bus)\("([^"]+)"\)} $line -> group]} continue
+        if {[regexp {^\s*direction : input;} $line] && $group ni {core_clk ring_clk VDD VSS}} {
+            lappend lines "      max_transition : $::view_input_slew;"
+            incr limited
+        }
+    }
+    if {!$limited} { error "no input of the timing model took a slew limit" }
+    set channel [open $views/lds_partition_$corner.lib w]
+    puts -nonewline $channel [join $lines "\n"]
+    close $channel
+    puts "max_transition $::view_input_slew ps on $limited inputs and input buses"
 }

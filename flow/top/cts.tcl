@@ -289,7 +289,7 @@ report_clock_arrivals $build_dir/reports/7_cts_clock_before_repair.rpt
 
 # REPAIR
 # The clock gate copies stretch each gate's enable net over the spine, and placement's repair saw only the first gate.
-repair_design
+repair_electrical
 repair_setup_modes $setup_margin
 repair_hold_modes
 

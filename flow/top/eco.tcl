@@ -24,7 +24,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 set snapshot [eco_snapshot]
 adjust_partition_m6
 global_route -start_incremental -allow_congestion
-repair_design
+repair_electrical
 repair_setup_modes 0
 repair_hold_modes
 set rerouted [eco_route $snapshot $eco_route_iterations $reports/10_eco_drc.rpt]

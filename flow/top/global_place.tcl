@@ -19,7 +19,7 @@ foreach chain [stitch_scan_chains $scan_chains] { puts "scan chain $chain" }
 # Every port gets its own buffer, so a port's load is one pin and its wire stays at the edge.
 estimate_parasitics -placement
 buffer_ports
-repair_design
+repair_electrical
 
 # TIMING REPAIR
 repair_setup_modes $setup_margin

@@ -33,12 +33,13 @@ report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_global_route_electrical_before_repair.rpt
 
 # REPAIR
-# Routed spine nets are longer than their placement estimates, so slew, setup and hold are repaired once more on
-# the global route, and the repaired nets are routed again.
+# Routed spine nets are longer than their placement estimates, so slew and setup are repaired once more on the
+# global route, and the repaired nets are routed again. Hold repair here re-routes every net it touches to update
+# its parasitics, and on 2,008 endpoints it had not finished its first pass after 15 minutes, so hold is left to
+# the repair stage on the routed database.
 global_route -start_incremental -allow_congestion
-repair_design
+repair_electrical
 repair_setup_modes 0
-repair_hold_modes
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $reports/8_global_route_congestion_repaired.rpt
 write_db $build_dir/8_global_route.odb

@@ -62,6 +62,14 @@ proc read_constraints {mode} {
     set_false_path -from [get_ports $::scan_enable_port]
 }
 
+# The BIST run level is held by case analysis in every mode, which leaves its fanout tree (1.2 ns of slew at global
+# route) out of repair_design. It is freed while slew and load are repaired.
+proc repair_electrical {} {
+    unset_case_analysis [get_pins u_bist_control.bist_run*/QN]
+    repair_design
+    read_constraints func
+}
+
 # Setup is repaired in func and then in the self-test, whose BIST write-data paths func never times. The session
 # ends in func.
 proc repair_setup_modes {margin args} {
