@@ -38,7 +38,10 @@ Partition p holds banks 8p to 8p+7. The partition is instantiated with no
 parameter override, so every shared size sits in ``rtl/lds_params.vh``. The
 number of atomic units per partition, ``LDS_ATOMIC_UNITS``, may be 4 to 8. We
 build 4, set from the first synthesis (see the size section), so banks 2j and
-2j+1 share a unit and the atomic peak is 8 a cycle.
+2j+1 share a unit. A bank takes at most one atomic every two cycles, so the peak
+is 16 atomics a cycle with either 4 or 8 units. It needs every pair's atomics to
+alternate between its two banks, as in a stream whose instructions take the even
+and the odd banks in turn (the bench's workload run measures 16.00).
 
 Macros, clock gates and synchronizers are reached only through wrappers:
 
@@ -768,6 +771,23 @@ clock tree stage reads the routed figures from the partition's final report when
 it exists, and the clock-tree figures otherwise. The top routed at this time was
 balanced to the clock-tree figures, so its partitions' registers are clocked
 about 14 ps (slow) and 9 ps (fast) later than its own.
+
+Each partition Liberty view's setup and hold arcs are scalars taken at an 80 ps
+input slew, and each data input carries that slew as its ``max_transition``, so
+the top buffers the nets into the partitions (the issue stage's broadcast among
+them) to the slew that the arcs assume.
+
+We compare each level's Liberty view with the level's own timing, one corner per
+session, on the routed database with its SPEF and the views SDC, for the lowest
+and highest bit of every bus with 10 fF on each output. The setup arcs come from
+the same paths, so they match exactly. The clock-to-output tables evaluate the
+port's driver at the external load alone, while in the layout the driver also
+carries its own net to the pin. Behind the partition's output buffers, about
+1 fF of net, this moves those arcs by at most 2.6 ps at FF, 3.2 ps at TT and
+4.4 ps at SS. We allow 10 ps on every arc, more than twice the largest of those
+and a third of the 30 ps setup uncertainty, and well below the faults the check
+must find: a clock driving cell counted into the model moves the arcs by 24 to
+80 ps, and a view of the wrong corner moves clock-to-output by 130 to 190 ps.
 
 Verification
 ------------

@@ -17,6 +17,9 @@ crossbar, the return crossbar and the fanout buffers of the lane registers make
 most of the partition. Four units come nearest the 26,000 estimate, so we set
 ``LDS_ATOMIC_UNITS`` to 4.
 
-The cost is the atomic peak, which falls from 16 to 8 a cycle, and a longer
-atomic path, because a shared unit now takes its read data from two macros. The
+The cost is a longer atomic path, because a shared unit now takes its read data
+from two macros. This record first also gave a fall of the atomic peak from 16 to
+8 a cycle, which is wrong: a bank takes at most one atomic every two cycles, so
+16 units reach the same peak of 16 a cycle as 32 when each pair's atomics
+alternate between its banks, which the bench's workload run measures. The
 routing record shows what that did to the floorplan.

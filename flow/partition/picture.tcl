@@ -28,7 +28,7 @@ if {$stage eq "5_1_grt"} {
     # The map needs the router's own grid, which the database does not keep, so the same global route runs again.
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
     foreach {layer adjustment} $routing_adjustments { set_global_routing_layer_adjustment $layer $adjustment }
-    global_route -allow_congestion
+    global_route -allow_congestion -congestion_iterations $route_congestion_iterations
     gui::show "draw $build_dir/lds_partition_congestion.png 1" false
 } else {
     # LAYOUT

@@ -1,0 +1,209 @@
+Partition closure
+=================
+
+The first full pass left the partition at SIGNOFF FAIL: setup -58.7 ps on the
+atomic path, 1,305 router markers in one crossbar column, 328 slew pins after
+routing and 1.43% VDD drop against 0.6%. This record covers the changes made for
+each class, judged at placement and global route, and the routed result.
+
+IR drop
+-------
+
+The drop was broken down by layer from the sign-off run's own current file
+(``ir/VDD.current.csv``), as current times the resistance of each segment with
+sign-off's sheet and cut resistances. We rebuilt the grid on a copy of the
+previous final database and ran sign-off's own drop script on it with the same
+activity, so each row below differs from the one above only in the grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 32
+
+   * - Grid
+     - VDD drop
+     - Worst place
+   * - first pass: M5 0.12 um every 5.4 um, M6 single track every 1.536 um
+     - 1.43%
+     - bank macro u_bank2, 10.0 mV
+   * - plus M5 straps every 2.16 um in a macro grid over each bank macro
+     - 0.91%
+     - bank macro, 6.3 mV
+   * - plus core M5 every 2.7 um
+     - 0.89%
+     - bank macro, 6.3 mV; cells 3.5 mV
+   * - M5 every 2.5 um under the supply pin columns, M6 every 0.768 um over
+       the macros, macro M5 every 2.16 um
+     - 0.48% (VSS 0.55%)
+     - 3.4 mV
+
+With the macro straps in place the largest single drops were the M6 segment
+from each supply pin to the nearest M5 strap (1.7 mV for 0.17 mA over 0.83 um
+of the 32 nm strap) and the M5-M6 via under it (1.6 mV). The via drop follows
+the pin's current, and the M6 drop its distance to an M5 strap. The final grid
+therefore puts an M5 strap of each rail under every column of supply pins (pin
+pitch 12.5 um, M5 pitch 2.5 um) and doubles the M6 straps, and with them the
+supply pins, over the macros, where the current is. The M6 tracks that the top
+uses stay free.
+
+Atomic path floorplan
+---------------------
+
+Banks 2j and 2j+1 now face each other across one channel (R180 and MX), so the
+pair's atomic unit and both banks' registers sit between the two pin edges, and
+neighbouring pairs stand back to back. The first try put the outer macros flush
+with the core's sides, and a second left 0.8 um between pairs. Both stopped in
+global placement:
+
+.. code-block:: text
+
+   Signal 8 received
+    2# dpl::Opendp::pointOffMacro(dpl::Node const&)
+    3# dpl::Opendp::legalCellPos(odb::dbInst*)
+    4# rsz::Resizer::insertBufferPostProcess(odb::dbInst*)
+   ...
+   34# gpl::TimingBase::executeTimingDriven(bool)
+
+So did a third with 6.48 um end channels. The crash came with the placer's
+congestion estimate taken from the global router (``-routability_use_grt``).
+Two trial placements of the same floorplan at four threads, one with and one
+without that option, crashed and passed, so the placer keeps its own estimate.
+
+Crossbar column
+---------------
+
+Signal wire per layer and 6 um bin in the previous routed DEF shows where the
+router ran out. Across the crossbar band (y 0 to 40 um, x 48 to 120 um) the
+router filled M4 to 85-89% of its tracks and M6 to 55-58% of its raw tracks,
+which is all of what the free third and the straps leave. M2 reached about 50%
+and M3 55%. The failing column, x 64 to 76 um, is the one place where M5 also
+reached 57-69% and M3 up to 65% on top of the full horizontal layers.
+
+The global router had M2 to M5 at an adjustment of 0.1, so it saw 90% of every
+layer and no overflow. Its capacities are now the shares that the router filled
+in the clean bins: M2 0.45, M3 0.35, M4 0.1, M5 0.3 and M6 0.
+
+Global route took 22 minutes at those capacities and left 368 overflowed edges
+after its 30 rounds of rip-up (8 after 50 rounds in a first try). They lie over
+the two middle macro pairs (x 70 to 100 um, y 30 to 80 um), where horizontal
+wires cross the die's centre on M6 above the macros, one edge over at a time:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              231706        124124           53.57%             1 /  0 / 62
+   M3              329334        194512           59.06%             0 /  0 /  0
+   M4              353802        166036           46.93%             2 /  1 / 156
+   M5              284775         90998           31.95%             0 /  1 /  1
+   M6              219171         88350           40.31%             2 /  0 / 149
+
+The incremental routes inside the repair rounds kept spending their rip-up
+rounds on those edges (one round ran past 12 minutes), so they now get 8 rounds
+and the loop two passes:
+
+.. code-block:: text
+
+   before repair  setup -48.3 ps (80 ps margin asked)
+   repair round 1  setup +22.8 ps  hold -7.2 ps  59 slew violations
+   repair round 2  setup  -4.7 ps  hold +6.0 ps   1 slew violation
+
+Detailed route
+--------------
+
+The router now runs until it converges. Its violations by iteration, against
+the first pass's run without padding:
+
+.. code-block:: text
+
+   iteration        0       1      2      3     4
+   first pass  30,083  12,306 11,709  ~3,000 ...   (611 after the eleventh)
+   this run    21,270   6,049  5,091    338   167
+   this run, from iteration 5:  160, 159, 154, 154, 144, 105, 95, 85, 84, 84
+
+The misses stopped at 84 after the thirteenth iteration, each of which took 3 to
+13 minutes. All of them are M6 shorts, M6 spacing and V5 cut spacing over the
+two middle macro pairs (x 70 to 100 um, y 40 to 70 um), where global route had
+left its M6 overflow:
+
+.. code-block:: text
+
+   ('Short', 'M6', 80, 60) 22
+   ('Short', 'M6', 80, 50) 16
+   ('Lef58CutSpacingTable', 'V5', 80, 60) 13
+   ('Lef58EolKeepOut', 'M6', 80, 60) 12
+   ('Short', 'M6', 70, 60) 10
+
+The cause is the floorplan. With the pairs abutting back to back, the die's
+centre line runs between banks 3 and 4, so every wire that crosses the centre
+above the macros' south ends has M6 alone, and there the added supply straps
+take a quarter of the defined tracks. In the first pass's floorplan the centre
+line ran through a channel. A trial grid without the added straps over the
+middle pairs would have cleared the M6 tracks, but the drop at banks 3 and 4 then
+rose to 0.88% (VSS, sign-off's script on the clock-tree database with the same
+activity), against 0.52% with them, so the straps stay.
+
+A second floorplan was tried beside the running route: a 12.96 um channel on
+the centre line, pairs 0 and 1 abutting, as do pairs 2 and 3, and each pair's
+own channel narrowed to 19.3 um. Global route left 191 overflowed edges (M6 34,
+against 149), but the overflow moved onto the macro west of the new channel
+(x 70 to 80 um), and so did the router's misses, which were worse than the
+first floorplan's at every iteration:
+
+.. code-block:: text
+
+   iteration               0      1      2     3    ...    7
+   pairs back to back 21,270  6,049  5,091   338          95 (at 12)
+   centre channel     22,503  7,273  5,934   800         454
+
+Every wire between the two halves that runs above the macros' south ends has to
+cross some macro on M6, so a channel at the centre only opens the one cut
+through it. The trial was stopped and the floorplan stays as committed.
+
+The nets in the remaining misses are mostly the pairs' own. The net with the
+most misses in the first floorplan's iteration 13 report, for example, carries
+``u_atomic_pair1.even_old_word[28]`` into bank 2's read register, and pair 1's
+channel lies west of macro 3, yet its misses lie on M6 over that macro. The placer
+appears to spread a pair's cells beyond its channel, over the neighbouring macro. Fences
+that hold each pair's banks and atomic unit in their channel and the port band
+below it are the next change; it was not tried in this session.
+
+Stage times
+-----------
+
+At the pinned eight threads (``build/partition/runtimes.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Stage
+     - Seconds
+     - Note
+   * - floorplan, power grid, scan
+     - 7, 2, 1
+     -
+   * - global placement
+     - 288
+     - timing- and routability-driven
+   * - detailed placement
+     - 13
+     -
+   * - clock tree
+     - 126
+     -
+   * - global route with repair
+     - 1,418
+     - 30 rip-up rounds, then two repair rounds
+   * - detailed route
+     - over 10,000
+     - 30 markers after 25 iterations, still running
+
+The detailed route is the whole of the problem: its late iterations take 3 to 15
+minutes each on a handful of markers, so a route that converges depends on the
+M6 crossing over the middle macros being solved, not on more iterations.
+
+Not run in this round
+---------------------
+
+The repair stage on the routed database, the final stage, the views and a full
+sign-off run of the new floorplan were waiting for the detailed route when this
+was written.

@@ -1,0 +1,114 @@
+Top closure
+===========
+
+The first full pass left the top at SIGNOFF FAIL with setup -176.1 ps (func)
+and -866.1 ps (bist), 1,487 slew pins, 168 unbuffered ports and 4.69% VDD drop
+against 1.8%. This record covers the changes made for each class.
+
+Power and IR drop
+-----------------
+
+The sign-off power run of the first pass (window 2477.8 to 2585 ns of the
+workload run) gave 369.6 mW:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Part
+     - Power (mW)
+     - Note
+   * - four partitions
+     - 219.3
+     - 54.8 each, from the partition's own run; 30.0 of it in the bank macros
+   * - 16 queue macros
+     - 101.7
+     - 5.6 each, the internal power of the macro's Liberty view (estimate)
+   * - top cells
+     - 48.6
+     - clock 8.2, sequential 12.0, combinational 28.4
+   * - total
+     - 369.6
+     - 4.0 W/mm2 over 0.092 mm2
+
+The plan had assumed 0.8 mW a queue macro and 2 W/mm2. The drop was broken down
+by layer from sign-off's current file as current times segment resistance. The
+largest wire drops were on M9 (4.7 mA over 10.7 um of a 2 um strap next to a
+bump, 10.1 mV), M8 (8.9 mV), M5 over the queue macros (8.8 mV, one or two
+0.12 um straps feeding each 5.6 mW macro) and M6 in the spine (7.2 mV). The
+average drop, 1.9%, already exceeded the limit, so the bump mesh itself was too
+thin for the measured power.
+
+M8 and M9 cannot be wider than 2 um, so the mesh doubles instead: a VDD and VSS
+pair every 6.25 um in place of 12.5 um, which puts three straps of a bump's own
+rail under its 16 um pad. Each queue macro gets its own M5 straps every 1.08 um,
+joined to every supply bar and to M6, and the spine's M6 straps stand every
+2.7 um in place of 5.4 um. Rebuilt on a copy of the first pass's final database
+and run through sign-off's own drop script with the same activity:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Grid
+     - VDD drop
+     - Average
+   * - first pass
+     - 4.69%
+     - 1.87%
+   * - M8 and M9 pairs every 6.25 um, queue macro M5 every 1.08 um, spine M6
+       every 2.7 um, one strap fed under each pad
+     - 2.04%
+     - 0.89%
+   * - the same, each pad feeding the three straps of its rail under it
+     - 1.61%
+     - 0.43%
+
+The pad of a bump covers all straps of its rail beneath it, so the sources in
+the top's sign-off configuration now name each of them (written by
+``flow/top/bump_sources.py`` from the power grid stage's ``bumps.csv``).
+
+Timing and electrical repair (trial against the first pass's partition views)
+-----------------------------------------------------------------------------
+
+With the new request stage and BIST pattern registers the top was taken through
+global route against the partition views of the first pass, on five threads,
+to try the new stages before the routed partition's views exist. Its figures
+are not the design's, because the partition views change.
+
+.. code-block:: text
+
+   synthesis            35,444 um2 (the request port registers add 1,491 flops)
+   global placement     func +40.7 ps after repair in func and bist (margin 40 ps)
+   detailed placement   func +41.3 ps, TNS 0
+   clock tree           port registers -33.5 / +42.5 ps of the mean (slow)
+                        7 far clock sinks got a buffer of their own, among them
+                        the ring reset synchronizer's
+   global route         overflow 326 (M6 213, M7 112, M4 1)
+                        func -74.4 ps before repair, +0.4 ps after; bist met
+                        after the incremental route: -112.7 ps into
+                        u_partition0/issue_data0[403], hold -20.3 ps (fast),
+                        259 pins over the slew limit
+
+The stage times were 4.8 minutes for global placement, 10.6 for the tree and
+27.6 for global route. Hold repair at global route on 2,008 endpoints had not
+finished its first pass after 15 minutes and was stopped; hold now waits for the
+repair stage on the routed database, where the parasitics are fixed. The first
+detailed-route iteration had not finished after 30 minutes on five threads.
+
+The worst slew pins, up to 1.22 ns, sit on the BIST run level's fanout tree.
+Case analysis holds that level constant in every mode, so repair_design left it
+alone. The flow now frees it for each repair_design. The broadcast nets from the
+issue stage into the four partitions are the worst setup paths after the route,
+and the partition's new views give each data input an 80 ps slew limit, so those
+nets are buffered to the slew at which the partition's arcs were written.
+
+Not run in this round
+---------------------
+
+The top was not built against the routed partition's views, which the make
+rules now require, because the partition's route had not converged. The grid,
+ports, repair and clock changes above therefore have no routed or signed-off
+figures yet; flat timing, the IR sum and the top's Liberty check wait for them
+too. The stage times at the pinned eight threads (twelve for the routing stages)
+are not yet measured; the trial ran on five.

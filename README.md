@@ -18,11 +18,11 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Core clock, top | 1.0 ns, setup slack >= 0 | -176.1 ps (771 endpoints, request valid into the pair enables); `bist` -866.1 ps | top sign-off, `top_route.rst`; 4fb305d |
 | Hold | 8 ps uncertainty, slack >= 0 | partition -9.0 ps (FF); top -44.9 ps (SS), -56.6 ps (FF) | both sign-off runs |
 | Read bandwidth | >= 16 dwords a cycle | 16.00 | bench `+test=workload`, both sign-off runs |
-| Request latency | <= 10 cycles | 8 | bench `+test=workload` |
+| Request latency | <= 10 cycles | 9 on the current RTL (8 in the first pass) | bench `+test=workload`, `--only bench` at 3a3d183 |
 | Pop latency | <= 4 cycles | 2 | bench `+test=workload` |
 | Partition size | 26,000 cells estimated, 52,000 ceiling | 31,329 cells synthesized | partition sign-off (size PASS) |
 | Top size | 18,000 cells estimated, 36,000 ceiling | 27,541 cells synthesized (37,351 after placement, tree and hold repair) | top sign-off (size PASS) |
-| Atomic units | 4 to 8 | 4 (peak 8 atomics a cycle) | `atomic_units.rst` |
+| Atomic units | 4 to 8 | 4 (peak 16 atomics a cycle when each pair's atomics alternate between its banks; bench 16.00) | `atomic_units.rst`, bench `+test=workload` |
 | SLVT share | <= 25% of cells | partition 7.1%, top 7.8% (final databases) | `scripts/slvt_share.tcl` |
 | Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 48.9% utilization at the end | floorplan check, final database |
 | Top outline, channels | channels <= 12 um | die 355.428 x 259.2 um (92,127 um2), channel 10.908 um, spine 86.4 um | floorplan check, final database |
@@ -36,28 +36,35 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 
 ## Status
 
-Malchin-LDS is **not signed off**. Both levels reach GDS and have had one full sign-off run each, and both fail.
+Malchin-LDS is **not signed off**. The figures above come from the first pass's two full sign-off runs, both SIGNOFF FAIL, with every miss listed in `signoff/pending`. The closure round that followed changed the top's RTL and the flows of both levels; its databases had not reached a full sign-off run when this was written, so none of its figures replace the table's. Its records are `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
-- The RTL of both levels, frozen at commit 20824f6.
-- The self-checking bench with eleven runs, which passes on RTL and on both levels' final netlists, and whose figures meet the throughput and latency goals.
-- The constraints by mode, scan chains, clock trees, power grids and GDS at both levels, and the hand-off views of the partition.
+- The RTL of the partition, frozen at 20824f6, and of the top with two changes that the sign-off reports called for (DR-24, DR-25): the request ports feed plain registers (request latency 9 cycles), and each queue macro pair makes its own BIST pattern.
+- The self-checking bench with twelve runs. On the current RTL it passes 12 of 12, with 100% line and branch coverage and 29 of 30 mutants (the survivor delays BIST entry after a core reset by a timing that the specification leaves free); `signoff run --only lock,design,bench,coverage,mutants` at 3a3d183.
+- The constraints by mode, scan chains, clock trees, power grids and GDS at both levels (first pass), and the hand-off view scripts of both levels with their Liberty-against-layout check.
 
-These pass on every landing through `make check` (11 min 26 s on a clean clone with an empty HOME): lock, design, bench, coverage and mutants at both levels, the four-state check, the partition through placement with its early sign-off, floorplan, scan and supply checks, and the top's early sign-off on its netlist.
+These pass on every landing through `make check`: lock, design, bench, coverage and mutants at both levels, the four-state check, the partition through placement with its early sign-off, floorplan, scan and supply checks, and the top's early sign-off on its netlist.
 
-Open (each miss has a row in `signoff/pending`):
-- Partition routing: the router leaves 1,305 markers in one column south of the second macro pair, where the crossbars of all eight banks meet. LVS shorts, DRC markers and a slow clock leaf come from the same column. Padding the cells there made it worse (611 markers without). The flow keeps the padding, so that `make` rebuilds the database that was signed off, and dropping it is the next change.
-- Partition timing after routing: setup -58.7 ps, hold -9.0 ps, 328 slew misses. A repair stage on the routed database repaired them on extracted parasitics, but the detailed router then stopped on guides it could not use, so the stage was withdrawn (`runs/partition_route.rst`).
-- Top timing: repair after global route did not finish, so the top was routed with setup at -89.4 ps and hold at -46 ps and leaves sign-off at -176.1 ps and -56.6 ps, with 1,487 slew misses. The BIST write-data leg (-866.1 ps) was never repaired, because the flow repairs in `func` only.
-- Top routing: two router passes leave 30,698 markers. The top also lands its supply vias on the partitions' M6 pins, which the abstract it was built with covered with its M6 bands, so the routing check reads 6,880 shorts. The partition's views now leave the pins open.
-- IR drop at both levels is two to three times its share, with power about twice the plan's estimate.
-- The top was built against the partition's clock-tree abstract, so its partition LEF differs from the routed partition's, and its tree is balanced to an insertion delay 14 ps short of the routed one.
+Done in the closure round, and measured at the stage named:
+- Partition floorplan: banks 2j and 2j+1 face each other across the channel that holds their atomic unit (DR-20). Global route at the new capacities: 368 overflowed edges, setup -4.7 ps and hold +6.0 ps after repair, against +20.6 ps and 0 overflow at the old, optimistic capacities.
+- Partition power grid: M5 straps under every supply pin column and denser M6 straps and pins over the bank macros. On the first pass's final database with its activity the drop falls from 1.43% to 0.48% (VDD) and 0.55% (VSS); on the new floorplan's clock-tree database, 0.52% (VSS).
+- Partition detailed route: the router falls from 21,270 to 30 markers in 25 iterations (1,305 after 12 in the first pass), all of them M6 and V5 misses over the middle macros. It had not converged when this was written.
+- Partition repair stage on the routed database (`5_3_eco`), which the router's unsaved guide updates now allow; not yet run on a routed database.
+- Top grid: M8 and M9 pairs every 6.25 um, queue macros fed by their own M5 straps, spine M6 every 2.7 um. On the first pass's final database with its activity the drop falls from 4.69% to 1.61% (VDD).
+- Top flow: built only from the routed partition's views (make enforces it), ports buffered, repair in `func` and `bist` after placement, the tree and global route, far clock sinks buffered, a repair stage on the routed database, thread counts fixed per stage. A trial through global route against the first pass's partition views met setup at placement (+41.3 ps in both modes) and after the tree.
 
-Own checks on the final databases and netlists (not sign-off items, so not in `signoff/pending`):
-- Flat timing across both netlists (`make flat-timing`) fails: func setup -396.2 ps (SS) and hold -68.7 ps (SS), worse than either level alone, on an unrepaired broadcast net from the issue stage into all four partitions (`runs/top_route.rst`).
-- The IR sum at each partition's pins (`make ir-sum`) fails: 2.41% to 3.48% against 2.4%.
-- The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the floorplan and scan targets and the SLVT share pass at both levels. The supply pin and grid check passes on the partition's final database.
+Open (each miss of the recorded runs has a row in `signoff/pending`):
+- Partition routing: the last markers sit on M6 over the middle macros, where the pairs' own nets cross the neighbouring macro and the added supply straps take a quarter of the tracks. A channel on the centre line was tried and made it worse. Fences that keep each pair's cells in its channel are the next change.
+- Partition and top timing, electrical and clock rows: the first pass's figures stand until the new databases are signed off. The top has not been built against the routed partition's views.
+- IR drop: both levels' grids meet their shares in trials on the first pass's databases, not yet in a sign-off run. The IR sum at the partitions' pins waits for both.
+- Flat timing across both netlists failed in the first pass (func setup -396.2 ps, hold -68.7 ps) on an unbuffered broadcast net into the partitions. The partition's views now limit each data input to the 80 ps slew at which their scalar arcs are written, so the top must buffer those nets; not yet run.
+- `make signoff` has not run from a clean checkout, and release 1.0 is not made.
+
+Own checks (not sign-off items, so not in `signoff/pending`), from the first pass's final databases:
+- Flat timing fails as above, and the IR sum (`make ir-sum`) fails at 2.41% to 3.48% against 2.4%.
+- The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the floorplan and scan targets and the SLVT share pass at both levels. The floorplan and supply checks also pass on the closure round's placed partition.
+- The Liberty check (`make liberty-check`) passes on the partition's views at all three corners (setup arcs exact, clock-to-output within 4.4 ps of the layout at 10 fF) and fails on the top's: their clock-to-output arcs are 28 to 96 ps short at SS, because the top's outputs drive 9 to 29 fF of their own net without a port buffer, which the model leaves out. The top now buffers its ports.
 
 ## Using the repository
 
@@ -69,7 +76,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 | `make model` | the two Murphi models and the reference model's self-test (outside CI, about six minutes) |
 | `make partition-all` | the partition from synthesis to GDS and its views for the top |
 | `make top` | the top from synthesis to GDS |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff` |
+| `make views` | GDS, LEF, Liberty, netlist, SPEF, SDC and IR reports of both levels in `build/handoff`, listed in `runs/views.rst` |
 | `make signoff` | both levels from a clean build, the sign-off command at each level, and the project's own checks |
 
 `build/` holds every product and is never committed. The specification is `doc/interface.rst`, the plan with floorplan and clocking is `doc/plan.rst`, the review table is `doc/design_review.rst` and the integration notes are `doc/integration.rst`. Run records are in `runs/`.
