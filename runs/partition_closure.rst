@@ -194,16 +194,40 @@ At the pinned eight threads (``build/partition/runtimes.txt``):
      - 1,418
      - 30 rip-up rounds, then two repair rounds
    * - detailed route
-     - over 10,000
-     - 30 markers after 25 iterations, still running
+     - over 13,000
+     - stopped after 35 iterations with 69 markers (28 at best)
 
 The detailed route is the whole of the problem: its late iterations take 3 to 15
 minutes each on a handful of markers, so a route that converges depends on the
 M6 crossing over the middle macros being solved, not on more iterations.
 
-Not run in this round
----------------------
+Later iterations and the repair stage
+-------------------------------------
 
-The repair stage on the routed database, the final stage, the views and a full
-sign-off run of the new floorplan were waiting for the detailed route when this
-was written.
+The router went on from 28 markers (iterations 27 and 28) back up to 79 at
+iteration 34 and 69 at 35, where it was stopped after 3 h 40 min; it had not
+written a database. A second route of the same global-route database at the same
+thread count, stopped after iteration 8 (154 markers, as in the first), gave a
+routed database for the repair stage and a sign-off trial.
+
+On that database with extracted parasitics the repair stage found setup
+-61.6 ps on 2 endpoints (the atomic write data into ``u_bank3``'s macro) and hold
++2.2 ps. It added 11 slew buffers, resized one cell (setup +13.0 ps) and added
+31 hold buffers, 43 cells in all, and destroyed the wires of the 86 nets they
+touched. The incremental global route then ran, and the detailed router read
+every net's guides, reported 2,269,095 violations in its first pass and stopped
+in its connectivity check:
+
+.. code-block:: text
+
+   Error: _13796_ 2 pin not visited #guides = 6
+   Error: net3140 7 pin not visited #guides = 91
+   Error: checkConnectivity break, net _00000_
+   make: *** [flow/partition.mk:86: build/partition/5_3_eco.odb] Error 139
+
+So the sequence fails the same way without the router's saved guide updates,
+which the first pass had blamed. Why the router does not take the untouched nets'
+existing wires as routed was not found in this round. The next attempt is to keep only the
+changes that need no routing (threshold-voltage swaps of the same footprint, which
+cover the 61.6 ps), or to destroy every signal wire and route again from the
+guides, which costs a full detailed route.
