@@ -231,3 +231,34 @@ existing wires as routed was not found in this round. The next attempt is to kee
 changes that need no routing (threshold-voltage swaps of the same footprint, which
 cover the 61.6 ps), or to destroy every signal wire and route again from the
 guides, which costs a full detailed route.
+
+Sign-off trial of the capped route
+----------------------------------
+
+The database of the route stopped after iteration 8, without the repair stage,
+went through the final stage, the views and a full sign-off run (not recorded in
+``signoff.csv``, because ``make`` does not rebuild a capped route):
+
+.. code-block:: text
+
+   SIGNOFF FAIL lds_partition: 20 passed; failed: routing, ir, drc, slack, record;
+                open: lvs, clocks, electrical
+   ir     drop/VDD 0.45571 % (at most 0.6) at u_bank2.u_ram.u_macro
+          drop/VSS 0.53743 % (at most 0.6)
+   slack  setup/func/SS -61.6 ps, 2 of 5,971 endpoints (lane 13 data into u_bank3's
+          macro write data); output setup +56.0 ps; hold +18.5 (SS), +10.6 (TT),
+          +1.6 ps (FF)
+   routing 74 shorts and 89 rule misses on M5 and M6 over macro 3
+   lvs    21 shorts (the router's)
+   clocks slew 74.8 ps at TT on 4 pins (at most 60)
+   electrical 96 pins over the 320 ps slew limit at SS (worst 382 ps)
+   drc    clean in the 36 windows checked
+   power  54.9 mW, of which 30.0 mW in the bank macros (estimate)
+
+The ir, drc and slack fails are the tool's rule that a pending row under which
+nothing fails must go: the drop, the DRC windows, output setup and hold all pass
+on this database. Against the first pass, setup misses at 2 endpoints in place of
+37, the clock slew is 75 in place of 258 ps, and the slew misses are 96 pins in
+place of 328. The rows stay in ``signoff/pending`` until a database that ``make``
+rebuilds passes them. The layout picture of this database is
+``lds_partition_closure_layout.png``.

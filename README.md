@@ -50,6 +50,7 @@ Done in the closure round, and measured at the stage named:
 - Partition floorplan: banks 2j and 2j+1 face each other across the channel that holds their atomic unit (DR-20). Global route at the new capacities: 368 overflowed edges, setup -4.7 ps and hold +6.0 ps after repair, against +20.6 ps and 0 overflow at the old, optimistic capacities.
 - Partition power grid: M5 straps under every supply pin column and denser M6 straps and pins over the bank macros. On the first pass's final database with its activity the drop falls from 1.43% to 0.48% (VDD) and 0.55% (VSS); on the new floorplan's clock-tree database, 0.52% (VSS).
 - Partition detailed route: the router falls from 21,270 to 28 markers by iteration 27 (1,305 after 12 in the first pass), all of them M6 and V5 misses over the middle macros, then rises again to 69 at iteration 35, where it was stopped without a database. It has not converged.
+- Partition sign-off trial on that second route, without the repair stage (not recorded, since `make` does not rebuild a capped route): IR drop 0.46% (VDD) and 0.54% (VSS) against 0.6%, DRC clean in the windows checked, hold met at every corner (+1.6 ps at FF), setup -61.6 ps at 2 endpoints, 74 routing shorts on M6 over macro 3, 96 slew pins, clock slew 75 ps on 4 pins (`runs/partition_closure.rst`).
 - Partition repair stage on the routed database (`5_3_eco`): on a second route stopped after 8 iterations it repaired setup from -61.6 to +13.0 ps and hold with 43 cells, but the detailed router then stopped in its connectivity check ("pin not visited"), as in the first pass, although the router's guide updates are no longer saved.
 - Top grid: M8 and M9 pairs every 6.25 um, queue macros fed by their own M5 straps, spine M6 every 2.7 um. On the first pass's final database with its activity the drop falls from 4.69% to 1.61% (VDD).
 - Top flow: built only from the routed partition's views (make enforces it), ports buffered, repair in `func` and `bist` after placement, the tree and global route, far clock sinks buffered, a repair stage on the routed database, thread counts fixed per stage. A trial through global route against the first pass's partition views met setup at placement (+41.3 ps in both modes) and after the tree.
