@@ -209,3 +209,48 @@ run named in the last column is in this folder.
      - n/a
      - n/a
      - ``top_route.rst``
+   * - partition
+     - global route, pairs facing one channel, routed-demand capacities
+     - -4.7
+     - -4.7
+     - +6.0
+     - 368
+     - n/a
+     - 14,329 core
+     - ``partition_closure.rst``
+   * - partition
+     - detailed route, stopped after iteration 35 (no database)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 69 (28 at best)
+     - 14,329 core
+     - ``partition_closure.rst``
+   * - partition
+     - detailed route stopped after iteration 8, final, sign-off trial (FAIL)
+     - -61.6
+     - -66.1
+     - +1.6 (FF)
+     - n/a
+     - 154
+     - 14,329 core
+     - ``partition_closure.rst``
+   * - partition
+     - centre-channel floorplan, detailed route stopped after iteration 7
+     - n/a
+     - n/a
+     - n/a
+     - 191
+     - 454
+     - 14,329 core
+     - ``partition_closure.rst``
+   * - top
+     - global route trial against the first pass's partition views
+     - -112.7
+     - -679.0
+     - -20.3 (FF)
+     - 326
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``
