@@ -534,6 +534,20 @@ outer macros keep 6.48 um to the core's sides:
 The lane registers, both crossbars and the return registers fill the band along
 the port edge.
 
+Each channel is a fence (an exclusive placement region from the first full row
+above the macros' south ends to the core's top), and the fence's group holds the
+pair's logic: both banks' registers and select logic and the pair's atomic unit.
+Without fences the placer put up to 40% of a bank's read registers into the
+neighbouring pair's channel, and their nets crossed the macros on M6, the only
+horizontal layer above the macros, where the detailed router could not finish.
+Synthesis flattens the design, so the flow derives each cell's owner from the
+names that survive (registers keep their module path, and so do the nets named in
+the RTL) and lets the rest take the owner of most of their neighbours, wave by
+wave over nets of up to 12 pins; the select logic between the lane registers and
+a bank splits where the two waves meet (``flow/partition/fences.tcl``). Each fence
+takes about 3,700 cells and 420 um2 of 942 um2 at placement (45%). Cells that
+repair and the clock tree add inside a fence join it before each legalization.
+
 The 16 queue macros stand upright (R0 or MX, never R90, since ASAP7 is a FinFET
 process with one fixed gate direction) in one row at the height of the spine
 centre. The macros alone make 16 x 8.36 = 134 um by 28 um. We spread them over the

@@ -10,7 +10,7 @@ PARTITION_STAGE = mkdir -p $(PARTITION_BUILD)/logs && \
 # DFFHQx4 has no scan twin, so synthesis keeps to DFFHQN flops, which the scan stage swaps for SDFH.
 PARTITION_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-PARTITION_FLOW := flow/partition/settings.tcl
+PARTITION_FLOW := flow/partition/settings.tcl flow/partition/fences.tcl
 PARTITION_VIEWS := $(PARTITION_BUILD)/views
 PARTITION_LIBS := $(foreach corner,slow fast typical,$(PARTITION_VIEWS)/lds_partition_$(corner).lib)
 

@@ -163,8 +163,8 @@ most misses in the first floorplan's iteration 13 report, for example, carries
 ``u_atomic_pair1.even_old_word[28]`` into bank 2's read register, and pair 1's
 channel lies west of macro 3, yet its misses lie on M6 over that macro. The placer
 appears to spread a pair's cells beyond its channel, over the neighbouring macro. Fences
-that hold each pair's banks and atomic unit in their channel and the port band
-below it are the next change; it was not tried in this session.
+that hold each pair's banks and atomic unit in their channel are the next change
+(see Pair fences below).
 
 Stage times
 -----------
@@ -262,3 +262,68 @@ on this database. Against the first pass, setup misses at 2 endpoints in place o
 place of 328. The rows stay in ``signoff/pending`` until a database that ``make``
 rebuilds passes them. The layout picture of this database is
 ``lds_partition_closure_layout.png``.
+
+Pair fences
+-----------
+
+Cell positions in the clock-tree database of the capped route confirm the
+diagnosis: 33 of bank 2's registers (``u_bank2.read_word``, 40% of its read
+registers) stood in pair 2's channel (x 100 to 120 um, y 67 to 82 um), east of
+macros 3 and 4, while bank 2's macro faces pair 1's channel; banks 3, 4 and 5 had
+the same. Their nets cross the middle macros on M6.
+
+Each channel is now an exclusive placement region (``odb::dbRegion``, from the
+first full row above the macros' south ends to the core's top), and its group
+holds the pair's registers and logic (``flow/partition/fences.tcl``). Synthesis
+flattens the design, so the owners come from the names that survive.
+
+First try, owners by nearness in the netlist (each cell seeded by its own or its
+nets' module path, the rest taking the owner of most neighbours, wave by wave):
+about 3,700 cells and 420 um2 a fence (45% of 942 um2). Placement met timing
+(+21.6 ps), but the waves had drawn the 16-to-1 lane selects into the channels,
+so every lane's data entered every channel. Global route overflowed:
+
+.. code-block:: text
+
+   M2  89.91%  9,651    M3 101.02% 25,830    M4 89.56% 17,486
+   M5  88.84% 20,803    M6  81.53%  9,718    total overflow 83,488
+   Global routing runtime = 00:37:20
+
+The stage was stopped there.
+
+Second try, owners by fan-in and cut: registers, clock gates and macros take
+their owner by name; a logic cell takes the owner of the registers and ports in
+its fan-in if there is only one, and is shared otherwise (the lane selects mix
+the lane registers with the bank's lane register); then each logic cell moves to
+the side that leaves fewer of its nets of up to 12 pins crossing a fence's edge,
+until no move gains (7 passes). The last write-data mux ahead of each macro joins
+its pair, and the lane selects stay in the port band:
+
+.. code-block:: text
+
+   fan-in owners alone     about 2,450 cells a fence, 4,789 nets cross an edge
+   after 7 passes          1,875 to 1,940 cells, 249 to 255 um2 (27%),
+                           2,322 nets cross an edge
+
+Placement: +26.2 ps after global placement and +26.8 ps after legalization
+(average move 0.4 um, HPWL +3%). A short global route (5 rip-up rounds, one
+thread, the stage's capacities) of this placement and of the capped route's
+placement without fences:
+
+.. code-block:: text
+
+                 M2   M3   M4   M5   M6   total overflow
+   no fences     74    3   97    7   73   254
+   pair fences   38    5   65    9   15   132
+
+Repair on the routed database without new wires
+------------------------------------------------
+
+On the capped route (setup -61.6 ps at 2 endpoints, extracted), moving the cells
+of the failing paths to the faster threshold flavour of the same cell (RVT to
+LVT to SLVT), whose layout differs only in the implant, took one round and 11
+cells: setup +13.05 ps, hold unchanged at +2.23 ps, TNS 0, and no wire changed
+(``vt_swap_setup`` in ``flow/common/eco.tcl``). The resizer's own
+``repair_timing -sequence vt_swap`` crashed (signal 11) on the same database.
+The repair stage now runs this swap first and falls back to new cells and the
+incremental route only where hold, slew, capacitance or setup still miss.

@@ -36,7 +36,7 @@ proc eco_route {snapshot route_iterations drc_report} {
             lappend changed $inst
         }
     }
-    detailed_placement
+    if {[llength [info procs legalize]]} { legalize } else { detailed_placement }
     foreach inst $locked { $inst setPlacementStatus PLACED }
     puts "eco: [llength $changed] new or resized cells"
 
@@ -64,4 +64,55 @@ proc eco_route {snapshot route_iterations drc_report} {
     global_route -end_incremental -allow_congestion
     detailed_route -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
     return [dict size $touched]
+}
+
+# Setup repair that keeps every footprint: a cell on a failing path moves to the next faster threshold flavour of the
+# same cell (RVT to LVT to SLVT), whose layout differs only in its implant, so no wire changes. Registers, clock cells
+# and macros stay as they are. Each round takes the failing paths again and stops when none is left or no cell on
+# them can move.
+proc faster_flavor {master} {
+    foreach {from to} {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_SL} {
+        if {[string match *$from $master]} { return [string range $master 0 end-[string length $from]]$to }
+    }
+    return ""
+}
+
+proc vt_swap_setup {margin {max_rounds 40} {paths_per_round 500}} {
+    set db [ord::get_db]
+    set swapped 0
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        set ends [find_timing_paths -path_delay max -group_path_count $paths_per_round -endpoint_path_count 1 \
+            -slack_max [expr {$margin * 1e-12}] -sort_by_slack]
+        if {[llength $ends] == 0} break
+        set moves {}
+        foreach end $ends {
+            foreach pin [[$end path] pins] {
+                set inst [$pin instance]
+                if {$inst eq "NULL"} continue
+                set db_inst [sta::sta_to_db_inst $inst]
+                if {$db_inst eq "NULL"} continue
+                set name [$db_inst getName]
+                if {[dict exists $moves $name]} continue
+                set master [get_name [get_lib_cells -of_objects $inst]]
+                if {[regexp {^(DFF|SDF|DHL|DLL|ICG|fakeram)} $master]} continue
+                set faster [faster_flavor $master]
+                if {$faster eq ""} continue
+                set old [$db findMaster $master]
+                set new [$db findMaster $faster]
+                if {$new eq "NULL" || [$new getWidth] != [$old getWidth]} continue
+                set clocked 0
+                foreach iterm [$db_inst getITerms] {
+                    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { set clocked 1 }
+                }
+                if {$clocked} continue
+                dict set moves $name $faster
+            }
+        }
+        if {[dict size $moves] == 0} break
+        dict for {name faster} $moves { [[ord::get_db_block] findInst $name] swapMaster [$db findMaster $faster] }
+        incr swapped [dict size $moves]
+        puts [format "vt swap round %d: %d paths under %.0f ps, %d cells moved to a faster flavour" $round \
+            [llength $ends] $margin [dict size $moves]]
+    }
+    return $swapped
 }

@@ -157,7 +157,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_hold
 
 # LEGALIZE
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -3,7 +3,7 @@ source flow/partition/open.tcl
 open_stage $build_dir/3_1_global_place.odb func 1
 
 # DETAILED PLACEMENT
-detailed_placement
+legalize
 optimize_mirroring
 check_placement -verbose
 

@@ -18,15 +18,28 @@ report_worst_slack -max
 report_worst_slack -min
 
 # REPAIR
-# The self-test mode differs from func only by bist_run held at 1, so its paths are a subset of func's and one
-# repair in func serves both.
-set snapshot [eco_snapshot]
-set_routing_capacity
-global_route -start_incremental -allow_congestion
-repair_design
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_hold
-set rerouted [eco_route $snapshot $eco_route_iterations $out/eco_drc.rpt]
+# Setup first moves cells on failing paths to faster threshold flavours of the same footprint, which changes no wire.
+# Only hold, slew or capacitance misses, or setup that the flavours can't mend, need new or larger cells, and only
+# then do the repair and the incremental route run. The self-test mode differs from func only by bist_run held at 1,
+# so its paths are a subset of func's and one repair in func serves both.
+set swapped [vt_swap_setup $eco_setup_margin]
+puts "eco: $swapped cells moved to a faster flavour"
+set setup [sta::worst_slack_cmd max]
+set hold [sta::worst_slack_cmd min]
+set slew [sta::max_slew_violation_count]
+set capacitance [sta::max_capacitance_violation_count]
+puts [format "eco after the flavour swap: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
+set rerouted 0
+if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
+    set snapshot [eco_snapshot]
+    set_routing_capacity
+    global_route -start_incremental -allow_congestion
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_hold
+    set rerouted [eco_route $snapshot $eco_route_iterations $out/eco_drc.rpt]
+}
 check_antennas
 write_db $build_dir/5_3_eco.odb
 

@@ -7,6 +7,7 @@ open_stage $build_dir/2_3_scan.odb func 1
 # The placer's congestion estimate takes the layer capacities that the detailed router can fill. Its global-router
 # estimate (-routability_use_grt) crashed the legalizer inside the timing-driven repair (SIGFPE in pointOffMacro) on
 # this floorplan, so it keeps its own estimate.
+create_pair_fences
 set_routing_capacity
 global_placement -density $place_density -timing_driven -routability_driven
 

@@ -25,7 +25,7 @@ for {set round 1} {$round <= 2} {incr round} {
     repair_timing -setup -setup_margin $route_setup_margin
     repair_hold
     global_route -start_incremental
-    detailed_placement
+    legalize
     global_route -end_incremental -congestion_report_file $out/grt_congestion_repaired_$round.rpt \
         -allow_congestion -congestion_iterations $repair_congestion_iterations
     estimate_parasitics -global_routing

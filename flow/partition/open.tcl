@@ -1,3 +1,5 @@
+source flow/partition/fences.tcl
+
 proc open_stage {database mode {scan_free 0} {corners slow}} {
     global dont_use_cells platform_dir macro_lib threads min_routing_layer max_routing_layer min_clock_layer
     set_thread_count $threads

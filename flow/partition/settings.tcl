@@ -64,6 +64,7 @@ set scan_chains {
 # PLACEMENT
 set place_density 0.55
 set setup_margin 20
+set legalize_displacement {60 45} ;# um, see legalize in fences.tcl
 
 # CLOCK TREE
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
