@@ -536,17 +536,21 @@ the port edge.
 
 Each channel is a fence (an exclusive placement region from the first full row
 above the macros' south ends to the core's top), and the fence's group holds the
-pair's logic: both banks' registers and select logic and the pair's atomic unit.
+pair's logic: both banks' registers, the pair's atomic unit and the logic between
+them.
 Without fences the placer put up to 40% of a bank's read registers into the
 neighbouring pair's channel, and their nets crossed the macros on M6, the only
 horizontal layer above the macros, where the detailed router could not finish.
-Synthesis flattens the design, so the flow derives each cell's owner from the
-names that survive (registers keep their module path, and so do the nets named in
-the RTL) and lets the rest take the owner of most of their neighbours, wave by
-wave over nets of up to 12 pins; the select logic between the lane registers and
-a bank splits where the two waves meet (``flow/partition/fences.tcl``). Each fence
-takes about 3,700 cells and 420 um2 of 942 um2 at placement (45%). Cells that
-repair and the clock tree add inside a fence join it before each legalization.
+Synthesis flattens the design, so registers, clock gates and macros give their
+owner by name; a logic cell takes the owner of the registers in its fan-in if
+there is only one, and is shared otherwise, which keeps the 16-to-1 lane selects
+in the port band. Each logic cell then moves to the side that leaves fewer of its
+nets crossing a fence's edge, until no move gains, which draws the last
+write-data mux ahead of each macro into its pair (``flow/partition/fences.tcl``).
+Each fence takes about 1,900 cells and 250 um2 of its 942 um2 at placement
+(27%), and 2,322 nets cross a fence's edge. Cells that repair and the clock tree
+add inside a fence or over a macro join the nearest fence before each
+legalization.
 
 The 16 queue macros stand upright (R0 or MX, never R90, since ASAP7 is a FinFET
 process with one fixed gate direction) in one row at the height of the spine
