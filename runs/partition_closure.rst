@@ -327,3 +327,64 @@ cells: setup +13.05 ps, hold unchanged at +2.23 ps, TNS 0, and no wire changed
 ``repair_timing -sequence vt_swap`` crashed (signal 11) on the same database.
 The repair stage now runs this swap first and falls back to new cells and the
 incremental route only where hold, slew, capacitance or setup still miss.
+
+Global route with fences
+------------------------
+
+The stage's global route (30 rip-up rounds at the capacities above) with the
+pair fences, against the last run without them:
+
+.. code-block:: text
+
+                 M2   M3   M4   M5   M6   total overflow   router runtime
+   no fences     62    0  156    1  149   368              about 22 min
+   pair fences   12    6   45    7   25    95              9 min 22 s
+
+The M6 overflow over the middle macros is gone; what is left (75 of the 120
+congested edges) sits at x 80 to 100 um, y 40 to 60 um, at the south ends of
+macros 3 and 4, where the port band's east-west traffic crosses the die's centre.
+
+Timing got worse. Before repair the worst path was -138.9 ps; each repair round
+reached its margin, and the incremental route after it lost it again:
+
+.. code-block:: text
+
+   first try (cells over a macro legalized down to the band)
+     repair round 1  setup -348.3 ps            (largest move 44.8 um; stopped)
+   second try (cells over a macro join the nearest fence)
+     repair round 1  setup -226.5 ps  hold -13.2 ps  112 slew violations
+     repair round 2  setup -125.3 ps  hold  +6.2 ps   19 slew violations
+
+No cell of the clock-tree database moved more than 8 um in the stage, but of the
+334 cells that repair added, 78 stand more than 5 um outside the box of the pins
+they connect, up to 53 um: the resizer's long-wire buffers (``wire87xx``,
+BUFx16f) follow the global route of east-west port-band nets that the router
+sent up a channel and over the macros on M6, and there they stay. The worst
+path at the end (``ret_data[186]``, -125.3 ps) has a BUFx2 from global
+placement driving 50 fF into an inverter with a 645 ps input slew; the return
+crossbar's logic for lane 0 (``data_next[25]``) stands at x 131 um, 120 um from
+its lane, since global placement. So the fences solve the routing over the
+macros, and the port band now limits timing: its crossbars carry every lane to
+every bank and back, and the band's east-west tracks at the centre are full.
+
+Routing the repair in a session of its own
+------------------------------------------
+
+The repair stage on the capped route (flavour swap, then 11 slew buffers and 31
+hold buffers, 42 new or resized cells, 84 nets without wires) was run again
+with the router started in a session of its own on the written database
+(``flow/common/eco_detail_route.tcl``). The router read 459,297 guides, printed
+27 ``Error2: bp.y() >= ep.y()`` lines on zero-length segments of the old wires,
+and stopped in its connectivity check, naming 981 nets in ``checkConnectivity
+break`` and 8,865 in ``pin not visited`` lines (23% of the 36,600 nets). Those
+nets' wires run outside their global-route guides: the router keeps to guides
+of its own while routing and does not save them (the first pass saved them, and
+the incremental global router then could not read the database). Taken back in a
+new session, their wires are not counted as connecting their pins.
+
+The stage now collects the names from the router's log (the threads interleave
+their lines, so only names of the design's nets count: 8,402 of them), destroys
+those nets' wires as well and routes again from the guides, up to four attempts
+(``eco_route`` in ``flow/common/eco.tcl``). On the capped route the second
+attempt ran past its first pass, so the cause was these nets; its result is
+given below where it finished in this session.

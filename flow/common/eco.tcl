@@ -17,7 +17,10 @@ proc eco_snapshot {} {
 # The resizer reports every change to the global router, which must therefore be started incrementally before any
 # repair. The router's own guide updates are not saved after detailed routing, because the incremental global router
 # can't read them back, so the guides in the database are the global router's and stay valid for untouched nets.
-proc eco_route {snapshot route_iterations drc_report} {
+# The repaired database is written unrouted for the changed nets and routed in a session of its own
+# (eco_detail_route.tcl). When the router stops in its connectivity check on nets whose existing wires it can't take
+# back, the names it gives are collected and those nets lose their wires too, up to four attempts.
+proc eco_route {snapshot route_iterations drc_report unrouted routed threads signal_layers clock_layers} {
     lassign $snapshot cells nets
     set block [ord::get_db_block]
 
@@ -62,8 +65,39 @@ proc eco_route {snapshot route_iterations drc_report} {
     puts "eco: [dict size $touched] nets rerouted"
 
     global_route -end_incremental -allow_congestion
-    detailed_route -droute_end_iter $route_iterations -output_drc $drc_report -verbose 1
-    return [dict size $touched]
+    write_db $unrouted
+
+    # DETAILED ROUTE IN ITS OWN SESSION
+    set list [file rootname $routed]_nets.txt
+    file delete -force $list $routed
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set log [file rootname $routed]_route_$attempt.log
+        catch {exec env ECO_IN=$unrouted ECO_OUT=$routed ECO_NETS=$list ECO_THREADS=$threads \
+            ECO_ITERATIONS=$route_iterations ECO_DRC=$drc_report ECO_SIGNAL_LAYERS=$signal_layers \
+            ECO_CLOCK_LAYERS=$clock_layers openroad -exit -no_init -threads $threads flow/common/eco_detail_route.tcl \
+            >& $log}
+        if {[file exists $routed]} {
+            puts "eco: routed at attempt $attempt ($log)"
+            return [dict size $touched]
+        }
+        set file [open $log]
+        set text [read $file]
+        close $file
+        # The router's threads interleave their lines, so a name that is no net of the design is a fragment.
+        set names {}
+        foreach pattern {{checkConnectivity break, net (\S+)} {Error: (\S+) \d+ pin not visited}} {
+            foreach {match name} [regexp -all -inline -- $pattern $text] {
+                if {[$block findNet $name] ne "NULL"} { lappend names $name }
+            }
+        }
+        set names [lsort -unique $names]
+        if {[llength $names] == 0} { error "eco: detailed route failed without naming a net, see $log" }
+        set file [open $list a]
+        puts $file [join $names "\n"]
+        close $file
+        puts "eco: attempt $attempt stopped on [llength $names] nets that the router could not take as routed ($log)"
+    }
+    error "eco: detailed route failed after four attempts"
 }
 
 # Setup repair that keeps every footprint: a cell on a failing path moves to the next faster threshold flavour of the

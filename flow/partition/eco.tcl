@@ -30,6 +30,8 @@ set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 puts [format "eco after the flavour swap: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
+# Where no cell needs a new footprint, the database is written as it is; otherwise the routed database comes from the
+# routing session that eco_route starts. The final stage reports the timing of either.
 set rerouted 0
 if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
     set snapshot [eco_snapshot]
@@ -38,17 +40,9 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_hold
-    set rerouted [eco_route $snapshot $eco_route_iterations $out/eco_drc.rpt]
+    set rerouted [eco_route $snapshot $eco_route_iterations $out/eco_drc.rpt $build_dir/5_3_eco_unrouted.odb \
+        $build_dir/5_3_eco.odb $threads $min_routing_layer-$max_routing_layer $min_clock_layer-$max_routing_layer]
+} else {
+    write_db $build_dir/5_3_eco.odb
 }
-check_antennas
-write_db $build_dir/5_3_eco.odb
-
-# TIMING AFTER THE REPAIR
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_3_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_3_eco.spef }
-report_corner_slack $out/eco_slack_after.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_after.txt
-report_worst_slack -max
-report_worst_slack -min
 puts "eco: $rerouted nets rerouted"

@@ -27,15 +27,6 @@ global_route -start_incremental -allow_congestion
 repair_electrical
 repair_setup_modes 0
 repair_hold_modes
-set rerouted [eco_route $snapshot $eco_route_iterations $reports/10_eco_drc.rpt]
-check_antennas
-write_db $build_dir/10_eco.odb
-
-# TIMING AFTER THE REPAIR
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/10_eco.spef
-foreach corner {slow fast} { read_spef -corner $corner $build_dir/10_eco.spef }
-report_corner_slack
-report_tns
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_electrical.rpt
+set rerouted [eco_route $snapshot $eco_route_iterations $reports/10_eco_drc.rpt $build_dir/10_eco_unrouted.odb \
+    $build_dir/10_eco.odb $route_threads $min_routing_layer-$max_routing_layer $min_clock_layer-$max_routing_layer]
 puts "eco: $rerouted nets rerouted"
