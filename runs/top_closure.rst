@@ -112,3 +112,36 @@ ports, repair and clock changes above therefore have no routed or signed-off
 figures yet; flat timing, the IR sum and the top's Liberty check wait for them
 too. The stage times at the pinned eight threads (twelve for the routing stages)
 are not yet measured; the trial ran on five.
+
+Trial against the capped route's partition views
+------------------------------------------------
+
+The top was built once more, in a separate build folder, against the views that
+the partition's capped route gave (the closure round's sign-off trial database:
+abstract LEF, slow and fast Liberty, GDS and clock report), at six threads on six
+cores, beside the partition's own route. ``make`` was told with ``-o`` to take
+those views as they are; the make rules otherwise rebuild the partition first.
+Figures of this trial are not figures of record:
+
+.. code-block:: text
+
+   global place   +40.9 ps after repair (3,479 slew and 79 setup misses repaired)
+   detail place   +43.6 ps
+   clock tree     setup +7.2 ps, hold met (78 hold buffers for 6,694 endpoints)
+   global route   overflow 276 (M6 163, M7 109, M4 4), 38 min for the stage
+                  before repair: TNS -30,954 ps; after repair and the incremental
+                  route: -132.3 ps into u_partition1/issue_data0[392],
+                  TNS -5,092 ps, 283 electrical misses (worst slew 1.09 ns on
+                  placement buffers), hold -76.6 ps at u_scheduler.current_bank
+                  (hold waits for the routed repair stage by design)
+   detail route   iteration 0: 110,717 violations in 32.5 min at six threads;
+                  stopped in iteration 1
+
+The overflow sits in the south edge's first two rows of routing cells, one or two
+wires over on each, among the request and operand port nets (req_data0,
+req_addr, opa_data, opb_data), and no longer on the partitions' M6 supply pins.
+The centre cut carries 3,911 nets on 5,330 tracks (73%). The issue stage's
+broadcast into the partitions is again the worst setup path after the route.
+At this rate the top's detailed route does not fit a working period; its first
+iteration's violations have to come down at their cause (the port rows and the
+broadcast) before the top is routed for the record.
