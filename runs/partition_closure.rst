@@ -382,32 +382,13 @@ of its own while routing and does not save them (the first pass saved them, and
 the incremental global router then could not read the database). Taken back in a
 new session, their wires are not counted as connecting their pins.
 
-The stage now collects the names from the router's log (the threads interleave
-their lines, so only names of the design's nets count: 8,402 of them), destroys
-those nets' wires as well and routes again from the guides, up to four attempts
-(``eco_route`` in ``flow/common/eco.tcl``). On the capped route the second
-attempt ran past its first pass, so the cause was these nets; its result is
-given below where it finished in this session.
-
-Return crossbar placement
--------------------------
-
-Where the fenced placement (``3_place``) put each lane's 32 return registers
-(``u_return_xbar.ret_data``) and the cells that drive their data inputs, as the
-mean offset east of the lane's own x (its output ports stand there):
-
-.. code-block:: text
-
-   lane          0     1     2     3     4     5     6     7     8     9    10
-   registers   4.0   3.1   4.4   2.9  29.7  81.9  57.2  55.8  47.7  47.9  36.7 um
-   D drivers 111.6 100.3  89.5  72.4  83.5  82.7  61.8  56.6  48.2  48.2  37.2 um
-   lane         11    12    13    14    15
-   registers  10.8   9.7   5.0   1.5  -0.7 um
-   D drivers  11.4  10.4   5.0  -4.2 -14.9 um
-
-The return logic of lanes 0 to 10 stands 37 to 112 um east of its lanes, and
-each of those nets then runs back west to its port; the worst path at global
-route (``ret_data[186]``, lane 5) is one of them. The placer had the same
-freedom before the fences. Keeping each lane's return logic near its lane
-(a placement guide per lane column in the band) is the next change for the
-port band's timing; it was not tried in this session.
+The stage then collected the names from the router's log (the threads
+interleave their lines, so only names of the design's nets counted: 8,402 of
+them), destroyed those nets' wires as well and started the router again. It
+passed the connectivity check this time, but its first pass ended with 682,181
+violations, so a routed database does not take an incremental route in a new
+session. The repair stage therefore now destroys every signal wire once the
+repair is placed and routes the whole database again from the guides (``eco_route``
+in ``flow/common/eco.tcl``), which costs a second full detailed route; it has
+not run on a converged route yet. Setup misses that the flavour swap mends, and
+nothing else, still need no routing at all.

@@ -16,11 +16,14 @@ proc eco_snapshot {} {
 
 # The resizer reports every change to the global router, which must therefore be started incrementally before any
 # repair. The router's own guide updates are not saved after detailed routing, because the incremental global router
-# can't read them back, so the guides in the database are the global router's and stay valid for untouched nets.
-# The repaired database is written unrouted for the changed nets and routed in a session of its own
-# (eco_detail_route.tcl). When the router stops in its connectivity check on nets whose existing wires it can't take
-# back, the names it gives are collected and those nets lose their wires too, up to four attempts.
-proc eco_route {snapshot route_iterations drc_report unrouted routed threads signal_layers clock_layers} {
+# can't read them back, so the guides in the database are the global router's.
+#
+# A routed database can't be routed again incrementally in a new session: the router takes the wires of every net
+# that strays outside its global-route guides as unconnected (8,865 nets of the partition's capped route, stopping in
+# its connectivity check), and with those nets stripped its first pass still counted 682,181 violations. So once the
+# repair is placed, every signal wire goes and the router routes the whole database again from the guides, which
+# costs one more full detailed route.
+proc eco_route {snapshot drc_report routed} {
     lassign $snapshot cells nets
     set block [ord::get_db_block]
 
@@ -43,61 +46,19 @@ proc eco_route {snapshot route_iterations drc_report unrouted routed threads sig
     foreach inst $locked { $inst setPlacementStatus PLACED }
     puts "eco: [llength $changed] new or resized cells"
 
-    # WIRES OF CHANGED NETS
-    set touched {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $cells $name] && [dict get $cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-        }
-    }
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} continue
-        set name [$net getName]
-        set pins [lsort [lmap iterm [$net getITerms] { $iterm getName }]]
-        if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} { dict set touched $name $net }
-    }
-    dict for {name net} $touched {
-        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    }
-    puts "eco: [dict size $touched] nets rerouted"
-
+    # GUIDES FOR THE CHANGED NETS, THEN NO WIRES AT ALL
     global_route -end_incremental -allow_congestion
-    write_db $unrouted
-
-    # DETAILED ROUTE IN ITS OWN SESSION
-    set list [file rootname $routed]_nets.txt
-    file delete -force $list $routed
-    for {set attempt 1} {$attempt <= 4} {incr attempt} {
-        set log [file rootname $routed]_route_$attempt.log
-        catch {exec env ECO_IN=$unrouted ECO_OUT=$routed ECO_NETS=$list ECO_THREADS=$threads \
-            ECO_ITERATIONS=$route_iterations ECO_DRC=$drc_report ECO_SIGNAL_LAYERS=$signal_layers \
-            ECO_CLOCK_LAYERS=$clock_layers openroad -exit -no_init -threads $threads flow/common/eco_detail_route.tcl \
-            >& $log}
-        if {[file exists $routed]} {
-            puts "eco: routed at attempt $attempt ($log)"
-            return [dict size $touched]
-        }
-        set file [open $log]
-        set text [read $file]
-        close $file
-        # The router's threads interleave their lines, so a name that is no net of the design is a fragment.
-        set names {}
-        foreach pattern {{checkConnectivity break, net (\S+)} {Error: (\S+) \d+ pin not visited}} {
-            foreach {match name} [regexp -all -inline -- $pattern $text] {
-                if {[$block findNet $name] ne "NULL"} { lappend names $name }
-            }
-        }
-        set names [lsort -unique $names]
-        if {[llength $names] == 0} { error "eco: detailed route failed without naming a net, see $log" }
-        set file [open $list a]
-        puts $file [join $names "\n"]
-        close $file
-        puts "eco: attempt $attempt stopped on [llength $names] nets that the router could not take as routed ($log)"
+    set count 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+        odb::dbWire_destroy [$net getWire]
+        incr count
     }
-    error "eco: detailed route failed after four attempts"
+    puts "eco: wires of all $count routed nets destroyed"
+    detailed_route -output_drc $drc_report -drc_report_iter_step 1 -verbose 1
+    check_antennas
+    write_db $routed
+    return $count
 }
 
 # Setup repair that keeps every footprint: a cell on a failing path moves to the next faster threshold flavour of the

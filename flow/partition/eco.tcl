@@ -30,8 +30,8 @@ set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 puts [format "eco after the flavour swap: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
-# Where no cell needs a new footprint, the database is written as it is; otherwise the routed database comes from the
-# routing session that eco_route starts. The final stage reports the timing of either.
+# Where no cell needs a new footprint, the database is written as it is; otherwise eco_route routes it again from
+# the guides. The final stage reports the timing of either.
 set rerouted 0
 if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
     set snapshot [eco_snapshot]
@@ -40,8 +40,7 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_hold
-    set rerouted [eco_route $snapshot $eco_route_iterations $out/eco_drc.rpt $build_dir/5_3_eco_unrouted.odb \
-        $build_dir/5_3_eco.odb $threads $min_routing_layer-$max_routing_layer $min_clock_layer-$max_routing_layer]
+    set rerouted [eco_route $snapshot $out/eco_drc.rpt $build_dir/5_3_eco.odb]
 } else {
     write_db $build_dir/5_3_eco.odb
 }

@@ -90,7 +90,6 @@ set route_setup_margin 80
 # At these capacities the crossbar band keeps a few overflowed edges, and each round of rip-up takes 25 to 40 s
 set route_congestion_iterations 30
 set repair_congestion_iterations 8
-set eco_route_iterations 20 ;# bounds the stage where misses persist
 set eco_setup_margin 10
 
 # FILL

@@ -27,6 +27,5 @@ global_route -start_incremental -allow_congestion
 repair_electrical
 repair_setup_modes 0
 repair_hold_modes
-set rerouted [eco_route $snapshot $eco_route_iterations $reports/10_eco_drc.rpt $build_dir/10_eco_unrouted.odb \
-    $build_dir/10_eco.odb $route_threads $min_routing_layer-$max_routing_layer $min_clock_layer-$max_routing_layer]
+set rerouted [eco_route $snapshot $reports/10_eco_drc.rpt $build_dir/10_eco.odb]
 puts "eco: $rerouted nets rerouted"

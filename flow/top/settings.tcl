@@ -296,7 +296,6 @@ set max_routing_layer M7
 set min_clock_layer M4
 set partition_m6_adjustment 0.67 ;# two of every three M6 tracks over a partition are its own
 set route_threads [expr {[info exists ::env(TOP_ROUTE_THREADS)] ? $::env(TOP_ROUTE_THREADS) : $threads}]
-set eco_route_iterations 64
 set filler_cells {}
 foreach flavor {R L SL} {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend filler_cells ${cell}_ASAP7_75t_$flavor }
