@@ -108,7 +108,7 @@ $(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tc
 $(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/8_global_route.odb flow/top/detail_route.tcl
 	$(call top_route_stage,detail_route)
 
-$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/9_detail_route.odb flow/top/eco.tcl flow/common/eco.tcl
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/9_detail_route.odb flow/top/eco.tcl flow/common/eco.tcl flow/common/extract.tcl
 	$(call top_route_stage,eco)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/10_eco.odb flow/top/final.tcl

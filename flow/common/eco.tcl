@@ -1,6 +1,14 @@
 # Repairs on a routed database. Only new and resized cells move, and only the nets whose pins changed or moved lose
 # their wires, so the rest of the routing stands.
 
+# Writes the SPEF of a routed database from a session of its own (see extract.tcl).
+proc extract_in_session {database spef threads rules} {
+    file delete -force $spef
+    exec env EXTRACT_DB=$database EXTRACT_SPEF=$spef EXTRACT_THREADS=$threads EXTRACT_RULES=$rules \
+        openroad -exit -no_init -threads $threads flow/common/extract.tcl >& [file rootname $spef]_extract.log
+    if {![file exists $spef]} { error "extraction of $database wrote no $spef" }
+}
+
 proc eco_snapshot {} {
     set cells {}
     set nets {}

@@ -3,13 +3,12 @@ source flow/partition/open.tcl
 source flow/partition/timing.tcl
 source flow/common/eco.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/5_2_route.odb func 1 {slow fast}
-set out $build_dir/reports
 
 # PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/5_2_route.spef
+# Extracted in a session of its own, because a database written after extraction loses the router's patches.
+extract_in_session $build_dir/5_2_route.odb $build_dir/5_2_route.spef $threads $platform_dir/rcx_patterns.rules
+open_stage $build_dir/5_2_route.odb func 1 {slow fast}
+set out $build_dir/reports
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/5_2_route.spef }
 read_constraints func 1
 report_corner_slack $out/eco_slack_before.txt
@@ -20,7 +19,7 @@ report_worst_slack -min
 # REPAIR
 # Setup first moves cells on failing paths to faster threshold flavours of the same footprint, which changes no wire.
 # Only hold, slew or capacitance misses, or setup that the flavours can't mend, need new or larger cells, and only
-# then do the repair and the incremental route run. The self-test mode differs from func only by bist_run held at 1,
+# then do the repair and a second full route run. The self-test mode differs from func only by bist_run held at 1,
 # so its paths are a subset of func's and one repair in func serves both.
 set swapped [vt_swap_setup $eco_setup_margin]
 puts "eco: $swapped cells moved to a faster flavour"

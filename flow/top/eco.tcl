@@ -2,6 +2,11 @@ source flow/top/settings.tcl
 source flow/common/eco.tcl
 set_thread_count $route_threads
 
+# PARASITICS
+# Extracted in a session of its own, because a database written after extraction loses the router's patches.
+extract_in_session $build_dir/9_detail_route.odb $build_dir/9_detail_route.spef $route_threads \
+    $platform_dir/rcx_patterns.rules
+
 read_libraries {slow fast}
 read_db $build_dir/9_detail_route.odb
 set ::clock_tree_built 1
@@ -11,10 +16,6 @@ source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set reports $build_dir/reports
 
-# PARASITICS
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/9_detail_route.spef
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/9_detail_route.spef }
 read_constraints func
 report_corner_slack
