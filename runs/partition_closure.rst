@@ -392,3 +392,47 @@ repair is placed and routes the whole database again from the guides (``eco_rout
 in ``flow/common/eco.tcl``), which costs a second full detailed route; it has
 not run on a converged route yet. Setup misses that the flavour swap mends, and
 nothing else, still need no routing at all.
+
+Detailed route with fences
+--------------------------
+
+The stage's router, run until it converged, on the fenced global-route database
+(``make -o build/partition/5_1_grt.odb build/partition/5_2_route.odb``, eight
+threads):
+
+.. code-block:: text
+
+   iteration   0      1      2    3   4   5   6   7   8   9  10  11  12  13
+   violations  21,675 6,692  5,728 300 91 73 72 72 64 57 56 50 50 24
+   iteration   14  15  16  17  18  19  20  21
+   violations  24  24   5  85   1   1   1   0
+
+   elapsed 1 h 21 min 48 s (stage 5,017 s), peak 7.5 GB, 530,546 vias
+
+From iteration 5 on, all misses but one sat in one spot, x 91.8 to 94.7 um and
+y 43.5 to 48.8 um: M6 shorts and end-of-line keep-outs and V5 cut spacing over
+the south-east corner of macro 4, at the south end of its pin edge, where the
+clock net ``clknet_1_0_0_core_clk_regs`` and the nets of the port band's centre
+crossing come up to M6. The router cleared them by iteration 21. Without fences
+the same router had not converged after 35 iterations and 3 h 40 min.
+
+Extraction and the router's patches
+-----------------------------------
+
+A first sign-off trial of the fenced route (repair by flavour swaps only, then
+the final stage, GDS and a full sign-off run) read 14,318 minimum-area misses on
+M2, thousands of corner-spacing misses on M2 to M5, and in the GDS 11,126 V1
+enclosure misses and 1,836 M3 corner-spacing misses, where the route itself had
+ended at 0 markers. DEFs written from the databases show why:
+
+.. code-block:: text
+
+   DEF written from               RECT patches   NEW M2 segments
+   5_2_route.odb                        71,927          457,004
+   the same, after extract_parasitics     3            38,401
+
+OpenROAD's extractor rewrites the routed wires of the database it runs on, and
+the repair stage wrote its database after extracting in the same session. The
+extraction now runs in a session of its own (``flow/common/extract.tcl``) and
+the stages read its SPEF; the final stage already wrote its database before
+extracting. The first trial's figures are void and not given here.

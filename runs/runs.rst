@@ -254,3 +254,48 @@ run named in the last column is in this folder.
      - n/a
      - 92,127 die
      - ``top_closure.rst``
+   * - partition
+     - global route, pair fences by netlist nearness (stopped)
+     - n/a
+     - n/a
+     - n/a
+     - 83,488
+     - n/a
+     - 14,329 core
+     - ``partition_closure.rst``
+   * - partition
+     - global route, pair fences by fan-in and cut, two repair rounds
+     - -125.3
+     - -125.3
+     - +6.2
+     - 95
+     - n/a
+     - 14,329 core
+     - ``partition_closure.rst``
+   * - partition
+     - detailed route to convergence, 21 iterations, 84 min
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 14,329 core
+     - ``partition_closure.rst``
+   * - partition
+     - repair by flavour swaps (5 cells), final, full sign-off (recorded)
+     - -16.6
+     - -16.6
+     - +2.2 (FF)
+     - n/a
+     - 0
+     - 14,329 core
+     - ``partition_closure.rst``, ``signoff.csv``
+   * - top
+     - global route trial against the capped route's partition views
+     - -132.3
+     - -5,091.9
+     - -76.6 (not repaired)
+     - 276
+     - 110,717 (iteration 0)
+     - 92,127 die
+     - ``top_closure.rst``

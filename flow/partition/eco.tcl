@@ -31,8 +31,12 @@ puts [format "eco after the flavour swap: setup %.1f ps, hold %.1f ps, %d slew a
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
 # Where no cell needs a new footprint, the database is written as it is; otherwise eco_route routes it again from
 # the guides. The final stage reports the timing of either.
+# A repair that needs new or larger cells costs a second full detailed route (84 minutes for the fenced route at
+# eight threads), so it runs only where eco_new_cells is set. It is not set: the flavour swap alone leaves the
+# misses that it can't mend listed (signoff/pending), and those are to be closed before routing.
+set eco_new_cells 0
 set rerouted 0
-if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
+if {$eco_new_cells && ($setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0)} {
     set snapshot [eco_snapshot]
     set_routing_capacity
     global_route -start_incremental -allow_congestion
