@@ -436,3 +436,45 @@ the repair stage wrote its database after extracting in the same session. The
 extraction now runs in a session of its own (``flow/common/extract.tcl``) and
 the stages read its SPEF; the final stage already wrote its database before
 extracting. The first trial's figures are void and not given here.
+
+Sign-off run of the fenced route
+--------------------------------
+
+The repair stage as committed at f1bf87b (extraction in its own session, then
+flavour swaps only) on the converged route, then the final stage, the GDS and a
+full sign-off run with ``--record``:
+
+.. code-block:: text
+
+   repair stage    extracted: setup -77.7 ps, hold +2.3 ps (fast)
+                   5 cells to a faster flavour: setup -16.9 ps, 165 slew pins
+   stage times     repair 88 s, final 118 s, GDS 13 s
+
+.. code-block:: text
+
+   SIGNOFF OPEN lds_partition: 25 passed; open: slack, clocks, electrical
+   routing   0 violations, 0 shorts, 0 of 35,710 signal nets open
+   lvs       clean (7 of 7); drc clean (258 rules)
+   ir        drop/VDD 0.456% at u_bank2's macro, drop/VSS 0.519% at u_bank6's
+             macro (at most 0.6%)
+   slack     setup met at every register and macro input (SS; +48.7 ps TT,
+             +88.6 ps FF); hold +12.8 (SS), +7.3 (TT), +2.2 ps (FF);
+             output setup -16.6 ps on ret_data[186], 1 of 540 outputs (open)
+   clocks    slew 24.0 ps (TT, at most 60); port skew 50.8 ps at SS against 50
+             on 7 of 1,832 port registers (u_bank4.lane_q, open)
+   electrical 155 pins over the 320 ps slew limit at SS, 78 at TT, 95 at FF
+             (worst 521 ps at _29561_/A, open); capacitance met
+   power     55.1 mW on the workload window at TT, 30.0 mW of it in the bank
+             macros (typical-only views, an estimate)
+   other     placement, size, structure, design, grid, equiv, rtl, macros,
+             crossings, parasitics, corners, sdc, constrained, exceptions,
+             bench, coverage, gatesim (22 of 22), mutants, goals: pass
+   run time  about 17 minutes at -j 8
+
+Against the closure round's trial on the capped route without fences: routing
+went from 74 shorts and 89 rule misses to none, LVS from 21 shorts to clean,
+setup inside the partition from -61.6 ps to met, clock slew from 74.8 ps to
+24.0 ps; the drop stays within its share. What is left comes from the port band
+(the return crossbar's placement, ``ret_data[186]`` and its slew pins) and one
+group of port registers 0.8 ps over the port-skew limit. The layout picture of
+this database is ``lds_partition_fenced_layout.png``.
