@@ -325,8 +325,9 @@ LVT to SLVT), whose layout differs only in the implant, took one round and 11
 cells: setup +13.05 ps, hold unchanged at +2.23 ps, TNS 0, and no wire changed
 (``vt_swap_setup`` in ``flow/common/eco.tcl``). The resizer's own
 ``repair_timing -sequence vt_swap`` crashed (signal 11) on the same database.
-The repair stage now runs this swap first and falls back to new cells and the
-incremental route only where hold, slew, capacitance or setup still miss.
+The repair stage now runs this swap first. A repair with new cells (for hold,
+slew, capacitance or setup that the swap can't mend) needs a second route; see
+the next sections for why it is a full one and why it is switched off.
 
 Global route with fences
 ------------------------
