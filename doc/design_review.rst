@@ -177,8 +177,8 @@ named by their plusarg.
        about 335,000 on M7.
      - high
      - The top routes globally against an abstract without the M6 bands, with
-       one M6 track in three declared free by a region adjustment, and puts the
-       bands back before detailed routing. The spine is 86.4 um so both rows'
+       one M6 track in three declared free by a region adjustment (replaced by
+       DR-26), and puts the bands back before detailed routing. The spine is 86.4 um so both rows'
        free tracks share one grid.
      - top global route record (overflow 31, centre cut 67%)
    * - DR-22
@@ -233,3 +233,27 @@ named by their plusarg.
        enables. Fail bits and done follow the same cycles as before.
      - ``+test=bist``, the three ``+test=bist_fault`` runs, top timing reports
        in bist mode
+   * - DR-26
+     - The region adjustment of DR-21 underflowed. On every M6 gcell edge over a
+       partition whose capacity the grid's own M6 shapes had already taken, the
+       global router subtracted the adjustment from zero (GRT-0113, 903 edges)
+       and left the edge 65,531 tracks: M6 over the partitions had 40,152,846
+       tracks of capacity against 1,257,473 on the layer. The global route
+       passed with 276 overflowed edges, the detailed router met the true
+       obstruction and stood at 110,717 violations after its first iteration.
+     - high
+     - The partition's M6 bands stand as the top's own obstructions during
+       global routing, where the router counts each band's tracks (M6
+       691,735), and move to the master before detailed routing. The global
+       route now shows the south port rows as they are.
+     - top closure record (global route with the bands as obstructions)
+   * - DR-27
+     - 240 of the 2,392 south pins stood under the partition grid's M7 straps,
+       which start 0.57 um above the die edge, so each had to jog sideways
+       below a strap, where the partition leaves only one M6 track in three.
+     - medium
+     - The south pins keep off each strap column, widened by the M7 spacing,
+       and spread evenly over the free tracks of their lane's span. In a trial
+       global route of the same placement stage (two rip-up rounds), overflow
+       fell from 2,541 to 908 edges.
+     - top closure record (pins and strap columns)

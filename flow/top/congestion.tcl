@@ -10,7 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # A trial route on the placed database, which is not kept. It measures the east-west load at the centre cut, so it
 # stops after two rounds of overflow repair.
 file mkdir $build_dir/reports
-adjust_partition_m6
+partition_m6_obstructions
 global_route -verbose -allow_congestion -congestion_iterations 2 \
     -congestion_report_file $build_dir/reports/6_detail_place_congestion.rpt
 

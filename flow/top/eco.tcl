@@ -23,7 +23,9 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # REPAIR
 set snapshot [eco_snapshot]
-adjust_partition_m6
+# The master carries the partition's M6 bands from the detailed route on, and a master's obstruction can't be taken
+# off again (odb keeps the box), so this incremental global route sees each partition blocked on M6 and M7 whole and
+# routes new nets round it.
 global_route -start_incremental -allow_congestion
 repair_electrical
 repair_setup_modes 0

@@ -140,20 +140,56 @@ foreach entry [lsort -integer -index 0 $queues] {
 puts "queue macros at y $queue_bottom um, slot $slot_width um"
 
 # PINS
-proc place_along {pins layer_name from to edge} {
+# The power grid stage lays an M7 strap over each column of the partition's M6 supply pins, from 0.57 um above the
+# die edge across the partition. A south pin below a strap has to jog sideways under it, where the partition leaves
+# only one M6 track in three, and in the first global route 240 of the 2,392 south pins stood so. Those columns,
+# widened by the M7 spacing, are kept free of pins.
+proc strap_columns {} {
+    set master [[ord::get_db] findMaster $::partition_master]
+    set keep [expr {$::m7_strap_width / 2 + [microns [[[ord::get_db_tech] findLayer M7] getSpacing]] \
+        + [microns [[[ord::get_db_tech] findLayer M7] getWidth]] / 2}]
+    set columns {}
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} continue
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne "M6"} continue
+                set centre [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+                foreach entry $::partitions {
+                    set inst [lindex $entry 1]
+                    set bbox [$inst getBBox]
+                    set x [expr {[$inst getOrient] in {MY R180} ? [microns [$bbox xMax]] - $centre : [microns [$bbox xMin]] + $centre}]
+                    dict set columns [format %.3f $x] [list [expr {$x - $keep}] [expr {$x + $keep}]]
+                }
+            }
+        }
+    }
+    return [dict values $columns]
+}
+
+proc place_along {pins layer_name from to edge {keep_out {}}} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
     set width [microns [$layer getWidth]]
     set grid [[ord::get_db_block] findTrackGrid $layer]
     lassign [expr {$edge eq "south" ? [$grid getGridPatternX 0] : [$grid getGridPatternY 0]}] origin count step
     set pitch [microns $step]
     set offset [microns $origin]
-    set tracks [expr {int(($to - $from) / $pitch)}]
-    if {$tracks < [llength $pins]} { error "[llength $pins] pins need more than $tracks $layer_name tracks" }
-    set stride [expr {$tracks / [llength $pins]}]
-    set first [expr {$offset + ceil(($from - $offset) / $pitch) * $pitch + ($tracks - $stride * [llength $pins]) / 2 * $pitch}]
+    set tracks {}
+    for {set track [expr {$offset + ceil(($from - $offset) / $pitch) * $pitch}]} {$track <= $to - $pitch / 2} \
+            {set track [expr {$track + $pitch}]} {
+        set free 1
+        foreach range $keep_out {
+            if {$track >= [lindex $range 0] && $track <= [lindex $range 1]} { set free 0; break }
+        }
+        if {$free} { lappend tracks $track }
+    }
+    if {[llength $tracks] < [llength $pins]} { error "[llength $pins] pins need more than [llength $tracks] $layer_name tracks" }
+    # Spread evenly over the free tracks; a stride in whole tracks would put pins on neighbouring tracks wherever a
+    # keep-out takes a few tracks from a lane's span.
+    set stride [expr {double([llength $tracks]) / [llength $pins]}]
     set index 0
     foreach pin $pins {
-        set position [expr {$first + ($index * $stride + $stride / 2) * $pitch}]
+        set position [lindex $tracks [expr {int(($index + 0.5) * $stride)}]]
         if {$edge eq "south"} {
             place_pin -pin_name $pin -layer $layer_name -location [list $position 0] \
                 -pin_size [list $width $::pin_depth] -force_to_die_boundary
@@ -173,6 +209,8 @@ proc bits {bus first count} {
 
 # Request, pop and operand pins follow the lanes west to east, lanes 0 to 7 over partition 0 and 8 to 15 over
 # partition 2, with the single-bit controls and counts next to the channel, where the scheduler and queue control sit.
+set strap_columns [strap_columns]
+puts "[llength $strap_columns] supply strap columns kept free of south pins"
 set controls [concat {req_valid req_ready req_queue req_return pop_a pop_b opa_valid opb_valid} \
     [bits opa_count 0 7] [bits opb_count 0 7]]
 set control_span [expr {4.0 * [llength $controls] * 0.064}]
@@ -186,11 +224,12 @@ for {set lane 0} {$lane < 16} {incr lane} {
     } else {
         set from [expr {$partition_width + $channel_width + $control_span + ($lane - 8) * $lane_span}]
     }
-    place_along $pins $lane_pin_layer $from [expr {$from + $lane_span}] south
+    place_along $pins $lane_pin_layer $from [expr {$from + $lane_span}] south $strap_columns
 }
-place_along [lrange $controls 0 15] $lane_pin_layer [expr {$partition_width - $control_span}] $partition_width south
+place_along [lrange $controls 0 15] $lane_pin_layer [expr {$partition_width - $control_span}] $partition_width south \
+    $strap_columns
 place_along [lrange $controls 16 end] $lane_pin_layer [expr {$partition_width + $channel_width}] \
-    [expr {$partition_width + $channel_width + $control_span}] south
+    [expr {$partition_width + $channel_width + $control_span}] south $strap_columns
 
 # The clock and reset enter at the south end of the centre channel.
 place_along {core_rst_n core_clk} $lane_pin_layer [expr {$partition_width + $channel_width / 2 - 1}] \

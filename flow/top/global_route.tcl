@@ -14,7 +14,7 @@ set reports $build_dir/reports
 # After 20 rounds about 30 gcell edges still overflow, all in the first gcell row along the south edge where the
 # request and operand pins jog on M6 and M7 only, and 30 more rounds take 25 minutes to leave 15. Those few are left
 # to the detailed router.
-adjust_partition_m6
+partition_m6_obstructions
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/8_global_route_congestion.rpt \
     -verbose
 report_centre_cut $reports/8_global_route_centre_cut.rpt

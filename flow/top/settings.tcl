@@ -137,16 +137,54 @@ proc report_clock_arrivals {file} {
     close $out
 }
 
-# Two of every three M6 tracks over a partition are its own. The router is told so by an adjustment, because the
-# partition's M6 bands are kept off the master until global routing is done.
-proc adjust_partition_m6 {} {
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    foreach inst [[ord::get_db_block] getInsts] {
+# Two of every three M6 tracks over a partition are its own (the bands of its M6 obstruction). The global router
+# merges a block's obstructions on one layer into their bounding box, and then blocks M7 over the whole block too, so
+# the bands stay off the master until detailed routing and stand in the top's own obstructions meanwhile, where the
+# global router counts each band's tracks. A region adjustment of M6 in their place had underflowed on every gcell
+# edge whose capacity the grid's own M6 shapes had already taken (GRT-0113), and left those edges 65,531 tracks.
+proc partition_m6_obstructions {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set m6 [[ord::get_db_tech] findLayer M6]
+    set count 0
+    foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $::partition_master} continue
         set box [$inst getBBox]
-        set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
-            { expr {double($value) / $dbu} }] -layer M6 -adjustment $::partition_m6_adjustment
+        set orient [$inst getOrient]
+        set mirror_x [expr {$orient in {MY R180}}]
+        set mirror_y [expr {$orient in {MX R180}}]
+        if {$orient ni {R0 MX MY R180}} { error "[$inst getName] has orientation $orient" }
+        foreach band [partition_m6_bands] {
+            lassign [lmap value $band { expr {round($value * $dbu)} }] x0 y0 x1 y1
+            set xs [expr {$mirror_x ? [list [expr {[$box xMax] - $x1}] [expr {[$box xMax] - $x0}]] \
+                : [list [expr {[$box xMin] + $x0}] [expr {[$box xMin] + $x1}]]}]
+            set ys [expr {$mirror_y ? [list [expr {[$box yMax] - $y1}] [expr {[$box yMax] - $y0}]] \
+                : [list [expr {[$box yMin] + $y0}] [expr {[$box yMin] + $y1}]]}]
+            odb::dbObstruction_create $block $m6 [lindex $xs 0] [lindex $ys 0] [lindex $xs 1] [lindex $ys 1]
+            incr count
+        }
     }
+    puts "partition M6 bands as top obstructions: $count"
+}
+
+# Before detailed routing the bands move from the top's obstructions to the master, whose abstract then matches the
+# partition's handed-off LEF. The top has no M6 obstruction of its own besides the bands.
+proc partition_m6_to_master {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set removed 0
+    foreach obstruction [$block getObstructions] {
+        if {[[[$obstruction getBBox] getTechLayer] getName] ne "M6"} continue
+        odb::dbObstruction_destroy $obstruction
+        incr removed
+    }
+    set master [[ord::get_db] findMaster $::partition_master]
+    set m6 [[ord::get_db_tech] findLayer M6]
+    foreach band [partition_m6_bands] {
+        lassign [lmap value $band { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        odb::dbBox_create $master $m6 $x0 $y0 $x1 $y1
+    }
+    puts "partition M6 obstruction: $removed top obstructions removed, [llength [partition_m6_bands]] bands on the master"
 }
 
 # Each net is counted once on each horizontal layer whose guides cross the die's centre line, beside the free
@@ -294,7 +332,6 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
-set partition_m6_adjustment 0.67 ;# two of every three M6 tracks over a partition are its own
 set route_threads [expr {[info exists ::env(TOP_ROUTE_THREADS)] ? $::env(TOP_ROUTE_THREADS) : $threads}]
 set filler_cells {}
 foreach flavor {R L SL} {
