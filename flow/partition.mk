@@ -24,7 +24,7 @@ PARTITION_GDS_EMPTY := fakeram7_256x32
 # The stages read the mode constraints; the views constraints only the timing views.
 PARTITION_SDC := $(filter-out %.views.sdc,$(wildcard constraints/lds_partition.*.sdc))
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-eco partition-final \
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-eco partition-tune partition-final \
 	partition-views partition-pictures partition-all partition-report partition-report-final partition-floorplan-check floorplan-check
 
 partition-synth: $(PARTITION_BUILD)/1_synth.v
@@ -33,6 +33,7 @@ partition-place: $(PARTITION_BUILD)/3_place.odb
 partition-cts: $(PARTITION_BUILD)/4_cts.odb
 partition-route: $(PARTITION_BUILD)/5_2_route.odb
 partition-eco: $(PARTITION_BUILD)/5_3_eco.odb
+partition-tune: $(PARTITION_BUILD)/5_4_tune.odb
 partition-final: $(PARTITION_BUILD)/6_final.gds
 partition-views: $(PARTITION_VIEWS)/lds_partition.lef $(PARTITION_LIBS)
 partition-pictures: $(PARTITION_BUILD)/lds_partition_congestion.png $(PARTITION_BUILD)/lds_partition_layout.png
@@ -85,8 +86,13 @@ $(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/
 		flow/partition/timing.tcl flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
 	$(PARTITION_STAGE) flow/partition/eco.tcl
 
+# FLAVOUR SWAPS ON THE REPAIRED ROUTE
+$(PARTITION_BUILD)/5_4_tune.odb: $(PARTITION_BUILD)/5_3_eco.odb flow/partition/tune.tcl flow/common/eco.tcl \
+		flow/common/extract.tcl flow/partition/timing.tcl flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
+	$(PARTITION_STAGE) flow/partition/tune.tcl
+
 # FILL AND LAYOUT
-$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_3_eco.odb flow/partition/final.tcl flow/partition/timing.tcl \
+$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_4_tune.odb flow/partition/final.tcl flow/partition/timing.tcl \
 		flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
 	$(PARTITION_STAGE) flow/partition/final.tcl
 

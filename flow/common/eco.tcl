@@ -84,8 +84,9 @@ proc vt_swap_setup {margin {max_rounds 40} {paths_per_round 500}} {
     set db [ord::get_db]
     set swapped 0
     for {set round 1} {$round <= $max_rounds} {incr round} {
+        # -slack_max takes the user's time unit (ps here), while slacks come back in seconds.
         set ends [find_timing_paths -path_delay max -group_path_count $paths_per_round -endpoint_path_count 1 \
-            -slack_max [expr {$margin * 1e-12}] -sort_by_slack]
+            -slack_max $margin -sort_by_slack]
         if {[llength $ends] == 0} break
         set moves {}
         foreach end $ends {
@@ -118,4 +119,79 @@ proc vt_swap_setup {margin {max_rounds 40} {paths_per_round 500}} {
             [llength $ends] $margin [dict size $moves]]
     }
     return $swapped
+}
+
+proc slower_flavor {master} {
+    foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+        if {[string match *$from $master]} { return [string range $master 0 end-[string length $from]]$to }
+    }
+    return ""
+}
+
+# Hold repair that keeps every footprint, for a routed database that can take no new cell: on each failing path the
+# launching register, then the cells of the data path, then the two clock buffers nearest the launching register move
+# to the next slower threshold flavour, until each path has hold_margin (ps). A move that takes worst setup below
+# setup_floor (ps), or below what it was if that is lower, is taken back. Returns the number of cells moved.
+proc vt_swap_hold {hold_margin setup_floor {max_rounds 10}} {
+    set margin [expr {$hold_margin * 1e-12}]
+    set db [ord::get_db]
+    set moved 0
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        # Names only: a path object does not outlive the next change of the design.
+        set failing {}
+        foreach end [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+                -slack_max $hold_margin -sort_by_slack] {
+            set endpoint [get_full_name [$end pin]]
+            set launch ""
+            set data {}
+            set clock_drivers {}
+            # The path's pins run from the endpoint back to the clock source.
+            foreach pin [[$end path] pins] {
+                if {[$pin is_top_level_port]} continue
+                set inst [$pin instance]
+                set master [get_name [get_lib_cells -of_objects $inst]]
+                if {$launch eq ""} {
+                    if {[regexp {^(DFF|SDF)} $master] && [get_full_name $pin] ne $endpoint} {
+                        set launch [get_full_name $inst]
+                    } elseif {![regexp {^(DFF|SDF|ICG|fakeram)} $master] && [get_full_name $inst] ni $data} {
+                        lappend data [get_full_name $inst]
+                    }
+                } elseif {[llength $clock_drivers] < 2 && [regexp {^BUF} $master] && [$pin is_driver]} {
+                    lappend clock_drivers [get_full_name $inst]
+                }
+            }
+            lappend failing [list $endpoint [concat [list $launch] $data $clock_drivers]]
+        }
+        if {[llength $failing] == 0} break
+        set tried {}
+        set round_moves 0
+        foreach entry $failing {
+            lassign $entry endpoint candidates
+            foreach name $candidates {
+                if {$name eq "" || [dict exists $tried $name]} continue
+                dict set tried $name 1
+                if {[sta::worst_slack_cmd min] >= $margin} break
+                set paths [find_timing_paths -path_delay min -to [get_pins $endpoint] -endpoint_path_count 1]
+                if {[llength $paths] == 0 || [[lindex $paths 0] slack] >= $margin} break
+                set db_inst [sta::sta_to_db_inst [get_cells $name]]
+                set old [$db_inst getMaster]
+                set slower [slower_flavor [$old getName]]
+                if {$slower eq "" || [set new [$db findMaster $slower]] eq "NULL" || [$new getWidth] != [$old getWidth]} continue
+                set setup_before [sta::worst_slack_cmd max]
+                $db_inst swapMaster $new
+                set setup_after [sta::worst_slack_cmd max]
+                if {$setup_after < min($setup_floor * 1e-12, $setup_before)} {
+                    $db_inst swapMaster $old
+                    continue
+                }
+                incr round_moves
+                puts [format "vt swap hold: %s %s to %s (setup %.1f ps)" $name [$old getName] $slower [expr {$setup_after * 1e12}]]
+            }
+        }
+        incr moved $round_moves
+        puts [format "vt swap hold round %d: %d failing endpoints, %d cells moved, hold %.1f ps" $round [llength $failing] \
+            $round_moves [expr {[sta::worst_slack_cmd min] * 1e12}]]
+        if {$round_moves == 0} break
+    }
+    return $moved
 }

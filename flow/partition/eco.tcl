@@ -18,10 +18,9 @@ report_worst_slack -min
 
 # REPAIR
 # Setup first moves cells on failing paths to faster threshold flavours of the same footprint, which changes no wire.
-# Only hold, slew or capacitance misses, or setup that the flavours can't mend, need new or larger cells, and only
-# then do the repair and a second full route run. The self-test mode differs from func only by bist_run held at 1,
-# so its paths are a subset of func's and one repair in func serves both.
-set swapped [vt_swap_setup $eco_setup_margin]
+# Only failing paths are taken here, since the repair below keeps its own margin. The self-test mode differs from
+# func only by bist_run held at 1, so its paths are a subset of func's and one repair in func serves both.
+set swapped [vt_swap_setup 0]
 puts "eco: $swapped cells moved to a faster flavour"
 set setup [sta::worst_slack_cmd max]
 set hold [sta::worst_slack_cmd min]
@@ -29,20 +28,20 @@ set slew [sta::max_slew_violation_count]
 set capacitance [sta::max_capacitance_violation_count]
 puts [format "eco after the flavour swap: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
     [expr {$setup * 1e12}] [expr {$hold * 1e12}] $slew $capacitance]
-# Where no cell needs a new footprint, the database is written as it is; otherwise eco_route routes it again from
-# the guides. The final stage reports the timing of either.
-# A repair that needs new or larger cells costs a second full detailed route (84 minutes for the fenced route at
-# eight threads), so it runs only where eco_new_cells is set. It is not set: the flavour swap alone leaves the
-# misses that it can't mend listed (signoff/pending), and those are to be closed before routing.
-set eco_new_cells 0
+
+# Slew, capacitance and hold misses, and setup that the flavours can't mend, take new or larger cells, whose placing
+# costs one more full detailed route (84 minutes for the fenced route at eight threads, see eco_route). The repair
+# keeps a margin on slew, capacitance and setup for the new route's detours. What the new route leaves is mended by
+# flavour swaps in the next stage (tune.tcl), which change no wire.
 set rerouted 0
-if {$eco_new_cells && ($setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0)} {
+if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
     set snapshot [eco_snapshot]
     set_routing_capacity
     global_route -start_incremental -allow_congestion
-    repair_design
-    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_vt_swap -skip_crit_vt_swap
     repair_hold
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_repaired.txt
     set rerouted [eco_route $snapshot $out/eco_drc.rpt $build_dir/5_3_eco.odb]
 } else {
     write_db $build_dir/5_3_eco.odb

@@ -91,6 +91,17 @@ set route_setup_margin 80
 set route_congestion_iterations 30
 set repair_congestion_iterations 8
 set eco_setup_margin 10
+# The routed repair leaves room for the second route's detours (in percent of the limits). The resizer buffers by
+# its own wire estimate, which fell short of the extracted route: at 15% it left 9 of 165 slew misses (482 ps at
+# the worst, an 81 um net from a BUFx2), at 40% none, for 1,088 new cells, with setup +10.6 ps before the new route.
+set eco_slew_margin 40
+set eco_cap_margin 20
+# Port registers are held to 50 ps from the mean clock arrival; leaves past this are made faster after routing
+set eco_port_clock_limit 40
+# Flavour swaps on the repaired route (ps): setup to this margin, hold to this margin while setup keeps the floor
+set tune_setup_margin 5
+set tune_hold_margin 2
+set tune_hold_setup_floor 2
 
 # FILL
 # Filler cells carry no metal but the rails, so they go in after routing without touching a wire. Each threshold

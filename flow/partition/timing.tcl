@@ -1,12 +1,19 @@
-proc report_clock_arrivals {file} {
-    global macro_master
-    set out [open $file w]
+# Registers on port paths, as sign-off's port skew check takes them: the endpoints of the data inputs and the
+# startpoints of the outputs, as a dictionary of instance names.
+proc port_registers {} {
     set skip [get_ports {core_clk ring_clk scan_en}]
     set inputs [lmap port [all_inputs] { if {$port in $skip} continue; set port }]
     set port_registers {}
     foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
         dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
     }
+    return $port_registers
+}
+
+proc report_clock_arrivals {file} {
+    global macro_master
+    set out [open $file w]
+    set port_registers [port_registers]
     set macro_clocks [get_pins -of_objects [get_cells -filter "ref_name == $macro_master" *] -filter "name == clk"]
 
     puts $out [format "%-8s %-8s %8s %8s %8s %8s %8s %8s" clock corner sinks mean min max "port lo" "port hi"]
@@ -88,4 +95,39 @@ proc report_corner_slack {file} {
             report_checks -scenes $corner -path_delay $delay -format end -group_path_count 1 -digits 1 >> $file
         }
     }
+}
+
+# Port registers must arrive within 50 ps of the mean clock arrival at every corner. Where the routed tree clocks a
+# port register later than the mean by more than the limit given, the leaf buffer that drives it moves to the next
+# faster threshold flavour of the same footprint, which changes no wire; one round a call, so the caller measures
+# again. Returns the number of buffers moved.
+proc balance_port_clocks {limit} {
+    set db [ord::get_db]
+    set port_registers [port_registers]
+    lassign [::clock_arrival::measure core_clk] name pins means
+    set leaves {}
+    dict for {pin corners} $pins {
+        if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+        dict for {corner time} $corners {
+            set late [expr {($time - [dict get $means $corner]) * 1e12}]
+            if {$late <= $limit} continue
+            set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+            if {$driver eq "NULL"} continue
+            dict set leaves [[$driver getInst] getName] [format "%s %+.1f ps at %s" [get_full_name $pin] $late $corner]
+        }
+    }
+    set moved 0
+    dict for {name reason} $leaves {
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        set faster [faster_flavor $master]
+        if {$faster eq "" || [set new [$db findMaster $faster]] eq "NULL" || [$new getWidth] != [[$inst getMaster] getWidth]} {
+            puts "port clock: $name ($master) has no faster flavour; $reason"
+            continue
+        }
+        $inst swapMaster $new
+        incr moved
+        puts "port clock: $name to $faster for $reason"
+    }
+    return $moved
 }
