@@ -479,3 +479,88 @@ setup inside the partition from -61.6 ps to met, clock slew from 74.8 ps to
 (the return crossbar's placement, ``ret_data[186]`` and its slew pins) and one
 group of port registers 0.8 ps over the port-skew limit. The layout picture of
 this database is ``lds_partition_fenced_layout.png``.
+
+Repair with new cells and a second route
+----------------------------------------
+
+The fenced route's three open rows (output setup on ``ret_data[186]``, 155 slew
+pins, port skew 0.8 ps over) all need cells that the flavour swap can't give:
+``ret_data[186]``'s register stands at x 144 um and drives an inverter at x 63 um
+through a BUFx2 and an 81 um net (41.6 fF, 170 ps of slew at the buffer, 543 ps
+at the inverter). The repair stage now places new cells and routes the whole
+database again from the guides (``eco_route``), and the swaps that change no
+wire follow in a stage of their own (``flow/partition/tune.tcl``), so that they
+can be tuned without a new route.
+
+The resizer buffers by its own wire estimate. Four repairs of the same extracted
+route, two threads each, showed how far that estimate falls short:
+
+.. code-block:: text
+
+   repair_design                         slew misses left  new cells  setup after repair_timing
+   slew margin 15%, load 10%                    9 (482 ps)        64       +8.9 ps
+   15% / 10%, wires at most 60 um               0              1,357      +10.4 ps
+   15% / 10%, wires at most 40 um               0              3,420      +14.2 ps
+   slew margin 40%, load 20%                    0              1,088      +10.6 ps
+
+The stage takes the 40% margin (876 slew misses at that target, 1,088 buffers in
+797 nets, 88 cells resized; 6 setup endpoints, 3 cells resized; 9 hold buffers).
+A first run at 15% was stopped in its route once its repair had left the 482 ps
+pin. The second route, eight threads:
+
+.. code-block:: text
+
+   iteration   0       1       2       3      4    5    6    7    8   9  10
+   violations  27,893  11,948  10,566  1,745  630  307  214  155  116  97  51
+   iteration   11  12  13  14  15  16  17  18  19  20  21  22
+   violations  39  29  28  28  22  22  22  21  21  21   1   0
+
+   elapsed 1 h 9 min (stage 4,478 s with the repair), 551,315 vias, 403,151 um
+
+Extracted again, the new route had setup -33.6 ps and hold -11.5 ps (fast):
+the route moves the clock wires, and the launching and capturing registers of a
+few scan-shift paths (QN straight into SI) came apart by up to 31 ps. The swap
+stage then took 96 cells on paths under 5 ps to a faster flavour (setup
++1.3 ps, no cell left to move on the worst path), gave the leaf buffer of
+``u_bank4``'s lane registers its fastest flavour (port registers +40.6 ps of the
+mean at SS, against 50.8), and mended hold with 13 slower flavours: 11 launching
+registers and the two buffers nearest the registers of lane 1's gated clock
+(hold +1.5 ps). The stage took 114 s.
+
+Found on the way: ``find_timing_paths -slack_max`` takes the user's time unit
+(ps here), and the flavour swap passed its margin in seconds, so it took only
+failing paths. It now passes picoseconds; the repair stage's own swap asks for
+failing paths (0 ps), which is what ran.
+
+Sign-off run of the repaired route
+----------------------------------
+
+Scripts at 2eeb1f2, pending rows of the partition removed, full run with
+``--record``:
+
+.. code-block:: text
+
+   SIGNOFF PASS lds_partition: 28 passed; not applicable: frozen, antenna,
+                rebuilt, levels, faults, record
+   slack     setup func/bist SS +1.5 ps (core_rst_n into u_bank_bist.active_q),
+             TT +62.9 ps, FF +93.9 ps; output setup SS +42.0 ps (ret_data[164]);
+             hold SS +16.6 ps, TT +7.0 ps, FF +1.5 ps (lane 1's data1[9] QN into
+             ret_data[55] SI); shift setup +4,601.5 ps
+   clocks    port skew 40.6 ps at SS, 39.0 TT, 38.8 FF (at most 50), 0 of 1,832
+             port registers over; clock slew 25.1 ps at TT (at most 60)
+   electrical 0 slew pins (worst 303.8 ps at SS against 320), 0 capacitance
+             misses (worst 15.4 fF against 23.0), 0 unbuffered ports
+   routing   0 violations, 0 shorts, 0 of 36,807 signal nets open
+   lvs       clean (7 of 7); drc clean (258 rules, 36 of 162 windows)
+   ir        drop/VDD 0.456% at u_bank2's macro, drop/VSS 0.519% at u_bank6's
+             (at most 0.6)
+   power     55.5 mW on the workload window at TT (bank macros: estimate)
+   size      27,103 cells (buffers and ties aside), cell area 4,311.1 um2,
+             die 14,883 um2 (goal at most 14,900)
+   run time  about 16 minutes at -j 8
+
+Setup and hold at the slow and fast corners keep 1.5 ps each. The worst setup
+path is the reset input into the BIST controller, and the worst hold path a
+scan-shift connection; neither was chosen by the repair, they are what the swaps
+left at the edge. The layout picture of this database is
+``lds_partition_signoff_layout.png``.

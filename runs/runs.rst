@@ -299,3 +299,39 @@ run named in the last column is in this folder.
      - 110,717 (iteration 0)
      - 92,127 die
      - ``top_closure.rst``
+   * - partition
+     - repair with 1,188 new or resized cells (slew margin 40%), second full route (23 passes, 69 min)
+     - -33.6 (extracted, before swaps)
+     - n/a
+     - -11.5 (FF)
+     - n/a
+     - 0
+     - 14,329 core
+     - ``partition_closure.rst``
+   * - partition
+     - flavour swaps (96 faster, 1 clock leaf, 13 slower), final, full sign-off (recorded), SIGNOFF PASS
+     - +1.5
+     - 0
+     - +1.5 (FF)
+     - n/a
+     - 0
+     - 14,329 core
+     - ``partition_closure.rst``, ``signoff.csv``
+   * - top
+     - global route with the partitions' M6 bands as obstructions, against the capped route's views
+     - -110.2
+     - -976.4
+     - not repaired
+     - 1,362
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``
+   * - top
+     - the same with the south pins off the M7 strap columns, placed again
+     - -74.0
+     - -421.5
+     - -112.5 (not repaired)
+     - 292
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``

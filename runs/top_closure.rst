@@ -145,3 +145,63 @@ broadcast into the partitions is again the worst setup path after the route.
 At this rate the top's detailed route does not fit a working period; its first
 iteration's violations have to come down at their cause (the port rows and the
 broadcast) before the top is routed for the record.
+
+Global route at the partitions' true M6 capacity
+------------------------------------------------
+
+The trial's detailed router met 110,717 violations in its first iteration, where
+its global route had left 276 overflowed edges. The global route's log gives
+the reason: 903 ``GRT-0113 Underflow in reduce: cap, reducedCap: 0, 65531``
+lines, and a resource table in which M6 had 40,152,846 tracks of capacity after
+the region adjustment against 1,257,473 before it (-3,093%). The adjustment that
+stood for the partitions' M6 bands (one track in three free) was subtracted from
+gcell edges whose capacity the grid's own M6 shapes had already taken, and each
+of those edges wrapped round to 65,531 tracks. The global router therefore
+routed over the partitions on M6 freely, and the detailed router met the bands.
+
+The bands now stand as the top's own M6 obstructions during global routing
+(10,708 rectangles, transformed by each partition's orientation), where the
+router counts each band's tracks, and move to the partition master before
+detailed routing (``partition_m6_obstructions`` and ``partition_m6_to_master``
+in ``flow/top/settings.tcl``). The same clock-tree database then gave (global
+route stage, six threads, against the capped route's partition views, not a
+figure of record):
+
+.. code-block:: text
+
+   M6 capacity        691,735 (no underflow line)
+   overflow           1,362 (M6 1,238, M7 120), all in the south port rows
+   after repair       -110.2 ps into u_partition1/issue_data1[362], TNS -976.4 ps
+
+The overflow is the south edge's port nets weaving between M7 columns within
+40 um of the die edge (``opa_data[84]``: M7 up to 1.7 um, M6 west, M7 up to
+39.9 um, M6 east, M7 into the spine, while its buffer stands 0.15 um from the
+pin's column). The vertical edges that overflow lie 0.57 to 1.71 um above the
+edge with one to five tracks: the partition grid's M7 straps (0.544 um every
+6.25 um) start 0.75 um above the die edge, and 240 of the 2,392 south pins stood
+under one. Those pins had to jog below the strap, where the partition leaves
+one M6 track in three.
+
+The south pins now keep off each strap column widened by the M7 spacing, and
+are spread evenly over the lane span's free tracks (a whole-track stride put
+them on neighbouring tracks wherever a lane lost a strap's tracks, and the trial
+route's overflow then rose to 10,755). Placed and routed again from the
+floorplan, same views and threads:
+
+.. code-block:: text
+
+   trial global route after placement (2 rounds)   2,541 -> 908 edges
+   global route stage (20 rounds)                   1,362 -> 292 (M6 285, M7 1)
+   after repair      -74.0 ps into u_partition1/issue_op[55], TNS -421.5 ps,
+                     313 electrical misses; hold -112.5 ps (repaired in the
+                     routed repair stage by design)
+   clock             port registers -85.2 / +152.0 ps of the mean (slow)
+   stage times       global place 265 s (4 threads), tree 589 s, global
+                     route 1,339 s (6 threads)
+
+What is left in the global route is one wire over on edges spread along the
+whole south edge below 10 um, most of them on ``opb_data``, whose output
+buffers stand beside the queue macros above their lane's pins. The issue
+broadcast into the four partitions stays the worst setup path, and the port
+registers' spread (up to 152 ps after the mean) is far outside the 50 ps that
+sign-off allows; neither is mended yet.

@@ -10,13 +10,13 @@ The picture is the routed top without its supply nets (run record `runs/top_rout
 
 ## Targets and results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-off figures come from the full runs recorded in `runs/signoff.csv`: the partition's from the fenced route (database from the scripts at f1bf87b, recorded with it), the top's from the first pass (database and record at 4fb305d). The SRAM macros have typical-only views, so every timing, power and IR figure that involves them is an estimate.
+Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-off figures come from the full runs recorded in `runs/signoff.csv`: the partition's from the repaired route (database from the scripts at 2eeb1f2, recorded with the commit after it), the top's from the first pass (database and record at 4fb305d). The SRAM macros have typical-only views, so every timing, power and IR figure that involves them is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 ns, setup slack >= 0 | met at every register and macro input (+48.7 ps at TT); output setup -16.6 ps on `ret_data[186]`, 1 of 540 outputs | partition sign-off, `partition_closure.rst`; f1bf87b |
+| Core clock, partition | 1.0 ns, setup slack >= 0 | +1.5 ps (reset input into the BIST controller), +62.9 ps at TT, +93.9 ps at FF; outputs +42.0 ps | partition sign-off, `partition_closure.rst`; 2eeb1f2 |
 | Core clock, top | 1.0 ns, setup slack >= 0 | -176.1 ps (771 endpoints, request valid into the pair enables); `bist` -866.1 ps | top sign-off, `top_route.rst`; 4fb305d |
-| Hold | 8 ps uncertainty, slack >= 0 | partition +2.2 ps (FF), +7.3 (TT), +12.8 (SS); top -44.9 ps (SS), -56.6 ps (FF) | partition sign-off at f1bf87b; top sign-off at 4fb305d |
+| Hold | 8 ps uncertainty, slack >= 0 | partition +1.5 ps (FF), +7.0 (TT), +16.6 (SS); top -44.9 ps (SS), -56.6 ps (FF) | partition sign-off at 2eeb1f2; top sign-off at 4fb305d |
 | Read bandwidth | >= 16 dwords a cycle | 16.00 | bench `+test=workload`, both sign-off runs |
 | Request latency | <= 10 cycles | 9 on the current RTL (8 in the first pass) | bench `+test=workload`, `--only bench` at 3a3d183 |
 | Pop latency | <= 4 cycles | 2 | bench `+test=workload` |
@@ -24,19 +24,19 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Top size | 18,000 cells estimated, 36,000 ceiling | 27,541 cells synthesized (37,351 after placement, tree and hold repair) | top sign-off (size PASS) |
 | Atomic units | 4 to 8 | 4 (peak 16 atomics a cycle when each pair's atomics alternate between its banks; bench 16.00) | `atomic_units.rst`, bench `+test=workload` |
 | SLVT share | <= 25% of cells | partition 7.1%, top 7.8% (final databases) | `scripts/slvt_share.tcl` |
-| Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 49.4% utilization at the end | partition sign-off at f1bf87b |
+| Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 50.2% utilization at the end (cells 4,311 um2) | partition sign-off at 2eeb1f2 |
 | Top outline, channels | channels <= 12 um | die 355.428 x 259.2 um (92,127 um2), channel 10.908 um, spine 86.4 um | floorplan check, final database |
 | Pin sides, chains, macros | as planned | PASS at both levels on the final databases | `scripts/check_floorplan.tcl` |
-| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC clean (fenced route, converged in 21 iterations); top 30,698 after two passes | partition sign-off at f1bf87b, `partition_closure.rst`; `top_route.rst` |
-| Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.46% (VDD) and 0.52% (VSS); top 4.69% and 5.18% (first pass); sum at the partitions 2.41% to 3.48% in the first pass, not run again | partition sign-off at f1bf87b; top at 4fb305d; `scripts/ir_sum.py` |
-| Power | (estimate) | partition 55.1 mW (30.0 mW in the bank macros), top 369.6 mW (first pass) in the workload's peak window | partition at f1bf87b, top at 4fb305d |
+| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC clean (repaired route, converged in 23 passes); top 30,698 after two passes | partition sign-off at 2eeb1f2, `partition_closure.rst`; `top_route.rst` |
+| Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.46% (VDD) and 0.52% (VSS); top 4.69% and 5.18% (first pass); sum at the partitions 2.41% to 3.48% in the first pass, not run again | partition sign-off at 2eeb1f2; top at 4fb305d; `scripts/ir_sum.py` |
+| Power | (estimate) | partition 55.5 mW (bank macros from their typical-only views), top 369.6 mW (first pass) in the workload's peak window | partition at 2eeb1f2, top at 4fb305d |
 | Scan shift | every chain shifts | partition 10 chains, top 61 chains PASS on the final netlists | `tests/scan` |
 | Bench, gate-level, mutants, coverage | all pass, 85% / 70% mutants, 90% coverage | PASS at both levels (gatesim 22 of 22 on final netlists, coverage 100%) | both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (25 checks pass; open: output setup on one port, 155 slew pins, port skew 0.8 ps over on 7 registers); top **FAIL** (first pass); misses listed in `signoff/pending` | partition at f1bf87b, top at 4fb305d |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks pass, no pending row); top **FAIL** (first pass); the top's misses listed in `signoff/pending` | partition at 2eeb1f2, top at 4fb305d |
 
 ## Status
 
-Malchin-LDS is **not signed off**. The partition's last full sign-off run (scripts at f1bf87b, recorded in `runs/signoff.csv`) gives SIGNOFF OPEN: routing, LVS, DRC, IR drop, setup inside the partition, hold at every corner and clock slew pass, and three rows stay open in `signoff/pending` (output setup -16.6 ps on `ret_data[186]`, 155 slew pins on port-band nets, port skew 50.8 ps against 50 on 7 registers). The top's figures are still the first pass's (SIGNOFF FAIL at 4fb305d); it has not been built against the routed partition's views for the record. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is, the top is not. The partition's full sign-off run (scripts at 2eeb1f2, recorded in `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks passed and no pending row: routing, LVS and DRC clean, setup +1.5 ps and hold +1.5 ps at their worst corners, port skew 40.6 ps against 50, no slew or load miss, IR 0.46% / 0.52% against 0.6%. The top's figures are still the first pass's (SIGNOFF FAIL at 4fb305d); the top has not been routed against the signed-off partition's views, and its global route still overflows at the south port rows (292 edges in a trial) with the issue broadcast missing setup (-74.0 ps in that trial). Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
@@ -54,19 +54,20 @@ Done in the closure round, and measured at the stage named:
 - Top grid: M8 and M9 pairs every 6.25 um, queue macros fed by their own M5 straps, spine M6 every 2.7 um. On the first pass's final database with its activity the drop falls from 4.69% to 1.61% (VDD).
 - Top flow: built only from the routed partition's views (make enforces it), ports buffered, repair in `func` and `bist` after placement, the tree and global route, far clock sinks buffered, a repair stage on the routed database, thread counts fixed per stage. A trial through global route against the first pass's partition views met setup at placement (+41.3 ps in both modes) and after the tree.
 - Partition pair fences: each channel is an exclusive placement region holding its pair's registers, atomic unit and the logic between them, with owners from the registers' names, the fan-in and a cut-reducing pass (`flow/partition/fences.tcl`). Global route: 95 overflowed edges against 368 (M6 25 against 149). Detailed route: converged to 0 markers in 21 iterations and 84 minutes on eight threads (not converged after 35 iterations and 3 h 40 min without fences).
-- Partition repair stage: setup misses go to faster threshold flavours of the same footprint, which changes no wire (on the fenced route -16.9 ps left after 5 cells; on the capped route -61.6 to +13.0 ps with 11). A repair with new cells needs a second full route, because a routed database does not take an incremental route in a new session (8,865 nets taken as unconnected, then 682,181 violations in the first pass); it is scripted but not run. Parasitic extraction now runs in a session of its own: a database written after it had lost the router's 71,927 patches.
-- Partition sign-off run of the fenced route (recorded): SIGNOFF OPEN with 25 checks passed, layout picture `runs/lds_partition_fenced_layout.png`.
+- Partition repair stage: setup misses go to faster threshold flavours of the same footprint, which changes no wire. Parasitic extraction runs in a session of its own: a database written after it had lost the router's 71,927 patches. A routed database does not take an incremental route in a new session (8,865 nets taken as unconnected, then 682,181 violations in the first pass), so a repair with new cells routes the whole database again from the guides.
+- Partition sign-off run of the fenced route (recorded then): SIGNOFF OPEN with 25 checks passed (output setup -16.6 ps on one port, 155 slew pins, port skew 50.8 ps), layout picture `runs/lds_partition_fenced_layout.png`.
+- Partition repair with new cells: 1,088 buffers at a 40% slew margin (the resizer's wire estimate left 9 of 165 slew misses at 15%), setup and hold repair, then a second full route, converged in 23 passes and 69 minutes. A stage of flavour swaps follows (`flow/partition/tune.tcl`): 96 cells faster for setup, the leaf buffer of bank 4's lane registers faster for port skew, and 13 launching registers and clock buffers slower for hold on scan-shift paths that the new route's clock wires had moved apart.
+- Partition sign-off run of the repaired route (recorded): **SIGNOFF PASS**, 28 checks passed, layout picture `runs/lds_partition_signoff_layout.png` (`runs/partition_closure.rst`).
 - Top trial against the capped route's partition views (not a figure of record): setup met after placement and the tree; after global route -132.3 ps on the issue broadcast, overflow 276 in the south port rows, and 110,717 router violations after a first iteration of 32.5 minutes on six threads (`runs/top_closure.rst`).
+- Top global route at the partitions' true M6 capacity (DR-26): the region adjustment that stood for the partitions' M6 bands had underflowed on 903 gcell edges to 65,531 tracks each (GRT-0113), so the global router saw M6 over the partitions as free and the detailed router met the bands. The bands now stand as the top's own obstructions during global routing. With them the same database overflows on 1,362 edges; with the south pins kept off the partition grid's M7 strap columns (DR-27), on 292 (trial against the capped route's views, `runs/top_closure.rst`).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Partition port band: global route ends at -125.3 ps after repair (it was -4.7 ps without fences), and the routed database keeps one output 16.6 ps short and 155 slew pins. The port band limits it: the return crossbar's logic for lanes 0 to 10 stands 37 to 112 um east of its lanes, and the resizer's long-wire buffers follow routes that climb a channel and cross the macros. A placement guide per lane column is the next change. Until global route closes with margin, the repair stage mends setup by flavour swaps only, since new cells would need a second full route (84 minutes).
-- Partition port skew: 7 port registers of bank 4 arrive 50.8 ps after the mean once routed (limit 50).
-- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; it has not been built against the routed partition's views for the record, and its detailed route (110,717 violations after a first iteration of 32.5 minutes in a trial) does not yet fit a working period.
+- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; it has not been routed against the signed-off partition's views. In the latest trial its global route leaves 292 overflowed edges along the south port rows, the issue broadcast into the partitions misses setup by 74.0 ps after repair, and the port registers arrive 85 ps before to 152 ps after the mean (limit 50).
 - IR drop: the partition meets its share in the recorded run (0.46% and 0.52%); the top's grid met its share only in a trial on the first pass's database. The IR sum at the partitions' pins waits for the top.
 - Flat timing across both netlists failed in the first pass (func setup -396.2 ps, hold -68.7 ps) on an unbuffered broadcast net into the partitions. The partition's views now limit each data input to the 80 ps slew at which their scalar arcs are written, so the top must buffer those nets; not yet run.
 - `make signoff` has not run from a clean checkout, and release 1.0 is not made.
 
-Own checks (not sign-off items, so not in `signoff/pending`), from the first pass's final databases:
+Own checks (not sign-off items, so not in `signoff/pending`). On the signed-off partition (database from 2eeb1f2): the scan shift simulation passes through all 10 chains of its final netlist (`make scan-check-partition`, zero delay), and the Liberty check passes on its three views (40 arcs a corner, clock-to-output within 3.3 ps of the layout at SS). From the first pass's final databases:
 - Flat timing fails as above, and the IR sum (`make ir-sum`) fails at 2.41% to 3.48% against 2.4%.
 - The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the floorplan and scan targets and the SLVT share pass at both levels. The floorplan and supply checks also pass on the closure round's placed partition.
 - The Liberty check (`make liberty-check`) passes on the partition's views at all three corners (setup arcs exact, clock-to-output within 4.4 ps of the layout at 10 fF) and fails on the top's: their clock-to-output arcs are 28 to 96 ps short at SS, because the top's outputs drive 9 to 29 fF of their own net without a port buffer, which the model leaves out. The top now buffers its ports.
