@@ -784,7 +784,12 @@ boundary.
 The partition's tree, built with clock wires estimated on M5, has a mean
 insertion delay of 265.5 ps at the slow corner and 149.5 ps at the fast one
 (placement parasitics, partition clock-tree record). Routed and extracted, the
-same tree measures 279.9 ps and 158.1 ps (partition route record). The top's
+same tree measured 279.9 ps and 158.1 ps (partition route record). The signed-off
+partition (repaired route and flavour swaps, partition closure record) has a mean
+register arrival of 271.0 ps at the slow corner and 150.8 ps at the fast one,
+registers from 255.2 to 311.5 ps (slow), and its port registers within -6.3 and
++40.6 ps of the mean (sign-off: 40.6 ps at SS, 39.0 at TT, 38.8 at FF, at most
+50). The top's
 clock tree stage reads the routed figures from the partition's final report when
 it exists, and the clock-tree figures otherwise. The top routed at this time was
 balanced to the clock-tree figures, so its partitions' registers are clocked
