@@ -48,6 +48,41 @@ hold arcs are as timed on the layout. The Liberty models of the SRAM macros exis
 for the typical corner only, so every arc through a macro in the other corners is
 the typical arc and is an estimate, as is the macros' power.
 
+Pin map
+-------
+
+All signal pins of ``lds_top`` are on two edges (Malchin-LDS plan, section
+Floorplan, gives the coordinates; the abstract LEF gives each pin's shape).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Edge
+     - Layer
+     - Pins
+   * - south
+     - M7
+     - request, pop and operand pins in lane order west to east, lanes 0 to 7
+       over partition 0 and lanes 8 to 15 over partition 2, each lane's
+       ``req_addr``, ``req_op``, ``req_data0``, ``req_data1``, ``opa_data`` and
+       ``opb_data`` bits together in one span; the single-bit controls and the
+       counts beside the centre channel; ``core_clk`` and ``core_rst_n`` at the
+       channel's south end. No pin stands under a column of the partition
+       grid's M7 supply straps.
+   * - west
+     - M4
+     - ring pins and the 61 scan chains' inputs and outputs, each chain's input
+       beside its output, centred on the spine
+   * - top face
+     - M9
+     - VDD and VSS straps under the bumps
+
+``lds_partition`` is hardened inside the macro and is not placed by the chip.
+Its own pins stand on its port edge on M3 and M5 in lane order, its supply comes
+out as short M6 pins in columns every 12.5 um, and one M6 track in three above
+it is left out of its track grid for the top's wires.
+
 Clocks and resets
 -----------------
 
@@ -194,20 +229,47 @@ checkerboard, with the first bump 25 um in from the south-west corner. Each bump
 lands on a 16 um pad on the M9 strap of its own rail. M8 and M9 belong to the
 macro's grid and carry no signals.
 
-The static IR drop is signed off at 1.25 times the peak workload power, at most
-3% per rail from the bumps to the cells, and the split between top and
-partitions is in Malchin-LDS plan, section Power. The chip's package and bump
+The static IR drop is judged at the workload run's power: at most 0.6% inside a
+partition from its supply pins, at most 1.8% in the top from the bumps to the
+partitions' pins, and at most 2.4% for the two together at each partition's pins
+(Malchin-LDS plan, section Power). The chip's package and bump
 resistance are outside that figure.
 
 What is estimated
 -----------------
 
-- Macro power (0.9 mW for each bank macro, 0.8 mW for each queue macro), which
-  feeds the power and IR figures.
+- Macro power: the bank and queue macros have typical-only Liberty views, whose
+  internal power is all the power and IR figures take for them (30.0 mW of the
+  partition's 55 mW in its 8 bank macros; 5.6 mW a queue macro, 101.7 mW for the
+  16, in the top's first pass).
 - Every timing arc through an SRAM macro, from typical-only models with a 10%
   derate, including the single-cycle atomic path.
-- The cell counts and areas in Malchin-LDS plan until the first synthesis
-  replaces them.
+
+Measured figures
+----------------
+
+The partition is signed off (SIGNOFF PASS, 28 checks, scripts at 2eeb1f2, full
+run recorded in the run table): setup +1.5 ps and hold +1.5 ps at their worst
+corners, port registers within 40.6 ps of the mean clock arrival (at most 50),
+routing, LVS and DRC clean, static drop 0.456% on VDD and 0.519% on VSS against
+its 0.6% share, 55.5 mW at TT on the workload run's window from 2478.8 to 2586 ns
+(activity from the bench's ``+test=workload`` run without cell delays). Its
+clock insertion delay is 271.0 ps at the slow corner and 150.8 ps at the fast
+one, the figure the top's tree balances to.
+
+Open misses
+-----------
+
+The top is not signed off. Its last full sign-off run is the first pass's
+(SIGNOFF FAIL), and every miss of it is listed with its figure and cause in the
+repository's pending list: setup in ``func`` and ``bist``, hold, routing
+markers and shorts, LVS shorts, DRC, clock slew, slew and capacitance pins,
+unbuffered ports (since buffered, not yet signed off), IR drop (4.69% on VDD
+against 1.8%; 1.61% with the strengthened grid in a trial) and the partition
+view that run read. Flat timing across both levels and the IR sum at the
+partitions' pins failed in that pass (flat setup -396.2 ps, hold -68.7 ps; sum
+2.41% to 3.48% against 2.4%) and have not run since. The views of this note are
+therefore not yet fit for a chip's sign-off.
 
 Measured figures are in the run table, and the README states whether the design
 is signed off.
