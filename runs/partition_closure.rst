@@ -559,6 +559,14 @@ Scripts at 2eeb1f2, pending rows of the partition removed, full run with
              die 14,883 um2 (goal at most 14,900)
    run time  about 16 minutes at -j 8
 
+Stage times of the signed-off database at the pinned eight threads
+(``build/partition/runtimes.txt``): floorplan 8 s, power grid 2 s, scan 1 s,
+global placement 197 s (419 s when the top's flow shared the machine), detailed
+placement 13 s, clock tree 86 s, global route 1,423 s, detailed route 5,017 s,
+repair and second route 4,478 s, swaps 114 s, final 112 s, GDS 12 s: 11,463 s,
+3 h 11 min from the netlist to the GDS, of which the two detailed routes take
+2 h 38 min. The sign-off run took about 16 minutes at ``-j 8``.
+
 Setup and hold at the slow and fast corners keep 1.5 ps each. The worst setup
 path is the reset input into the BIST controller, and the worst hold path a
 scan-shift connection; neither was chosen by the repair, they are what the swaps
