@@ -205,3 +205,33 @@ buffers stand beside the queue macros above their lane's pins. The issue
 broadcast into the four partitions stays the worst setup path, and the port
 registers' spread (up to 152 ps after the mean) is far outside the 50 ps that
 sign-off allows; neither is mended yet.
+
+Top against the signed-off partition's views
+---------------------------------------------
+
+The top was built once more from its floorplan against the views of the
+signed-off partition (abstract LEF, slow and fast Liberty, GDS and final clock
+report, checked by ``build/top/abstract/final_views.txt``), at the pinned eight
+threads, through global route (``make build/top/8_global_route.odb``, with the
+partition's routed databases taken as they are):
+
+.. code-block:: text
+
+   stage times     floorplan 12 s, power grid 13 s, scan 11 s, global place 266 s,
+                   detail place 33 s, clock tree 722 s, global route 1,991 s
+   clock tree      port registers -58.1 / +66.2 ps of the mean (slow, placement
+                   parasitics)
+   global route    overflow 288 (M6 280, M4 7, M7 1); centre cut 3,751 nets on
+                   5,330 tracks (70%)
+                   before repair: -40.1 ps, TNS -1,117.5 ps
+                   repair: 223 slew misses, 317 buffers; 61 setup endpoints
+                   after repair: -40.7 ps into u_issue.issue_grant[22],
+                   TNS -1,568.9 ps, 276 electrical misses, hold -23.3 ps (fast,
+                   left to the routed repair stage); port registers -66.3 /
+                   +95.6 ps of the mean (slow)
+
+The latest port registers are the operand output registers of queue A
+(``u_queue_a.op_data``), behind a copy of the output clock gate and four delay
+buffers that the partition clock balance put on the register tree's root; the
+earliest are the issue stage's. Both stay open, with the overflow in the south
+port rows.

@@ -27,7 +27,7 @@ if {$corner eq ""} {
     set text [read $channel]
     close $channel
     set obstruction [string last "  OBS\n" $text]
-    if {![regexp -start $obstruction -indices {LAYER M6 ;\n\s*RECT\s+(\S+) \S+ (\S+) \S+ ;\n} $text whole left right]} {
+    if {![regexp -start $obstruction -indices {LAYER M6 (?:DESIGNRULEWIDTH \S+ )?;\n\s*RECT\s+(\S+) \S+ (\S+) \S+ ;\n} $text whole left right]} {
         error "no M6 obstruction in the abstract"
     }
     set left [expr {round([string range $text {*}$left] * $dbu)}]
@@ -44,7 +44,9 @@ if {$corner eq ""} {
             }
         }
     }
-    set rectangles "LAYER M6 ;\n"
+    # Each band covers the partition's minimum-width wires on its tracks, so it is spaced as a wire of that width;
+    # as a wide shape it would claim the wide-metal spacing (0.072 um) and leave the free tracks between bands unusable.
+    set rectangles [format "LAYER M6 DESIGNRULEWIDTH %.3f ;\n" [expr {[$m6 getWidth] / double($dbu)}]]
     set pieces 0
     foreach band $bands {
         set bottom [expr {[lindex $band 0] - $half_width}]

@@ -11,7 +11,7 @@ proc write_routing_view {} {
     set text [read $channel]
     close $channel
     set obstruction [string last "  OBS\n" $text]
-    if {![regexp -start $obstruction -indices {    LAYER M6 ;\n(?:\s*RECT[^;]*;\n)+} $text whole]} {
+    if {![regexp -start $obstruction -indices {    LAYER M6 (?:DESIGNRULEWIDTH \S+ )?;\n(?:\s*RECT[^;]*;\n)+} $text whole]} {
         error "no M6 obstruction in $::out/lds_partition.lef"
     }
     set channel [open $::out/lds_partition_routing.lef w]
@@ -238,13 +238,14 @@ if {$corner eq "slow"} {
     set text [read $channel]
     close $channel
     set obstruction [string last "  OBS\n" $text]
-    if {![regexp -start $obstruction -indices {LAYER M6 ;\n\s*RECT\s+(\S+) \S+ (\S+) \S+ ;\n} $text whole left right]} {
+    if {![regexp -start $obstruction -indices {LAYER M6 (?:DESIGNRULEWIDTH \S+ )?;\n\s*RECT\s+(\S+) \S+ (\S+) \S+ ;\n} $text whole left right]} {
         error "no M6 obstruction in the abstract"
     }
     set left [string range $text {*}$left]
     set right [string range $text {*}$right]
-    set rectangles "LAYER M6 ;\n"
     set units [$block getDbUnitsPerMicron]
+    # Spaced as the partition's minimum-width wires that the bands cover (see the partition's views script)
+    set rectangles [format "LAYER M6 DESIGNRULEWIDTH %.3f ;\n" [expr {double([$m6 getWidth]) / $units}]]
     foreach band $bands {
         append rectangles [format "     RECT  %s %.3f %s %.3f ;\n" $left [expr {double([lindex $band 0] - $half_width) / $units}] \
             $right [expr {double([lindex $band 1] + $half_width) / $units}]]

@@ -211,6 +211,9 @@ proc bits {bus first count} {
 # partition 2, with the single-bit controls and counts next to the channel, where the scheduler and queue control sit.
 set strap_columns [strap_columns]
 puts "[llength $strap_columns] supply strap columns kept free of south pins"
+# Nor does a pin stand within a micron of the die's corners: the detailed router found no path from a pin on the
+# die's first M7 track (DRT-0255, req_addr[0] at x 0.016 um).
+lappend strap_columns [list -1e9 $corner_keep_out] [list [expr {$die_width - $corner_keep_out}] 1e9]
 set controls [concat {req_valid req_ready req_queue req_return pop_a pop_b opa_valid opb_valid} \
     [bits opa_count 0 7] [bits opb_count 0 7]]
 set control_span [expr {4.0 * [llength $controls] * 0.064}]

@@ -48,7 +48,7 @@ proc partition_m6_bands {} {
     set text [read $channel]
     close $channel
     set obstruction [string range $text [string last "  OBS\n" $text] end]
-    if {![regexp {LAYER M6 ;\n((?:\s*RECT[^;]*;\n)+)} $obstruction -> rectangles]} {
+    if {![regexp {LAYER M6 (?:DESIGNRULEWIDTH \S+ )?;\n((?:\s*RECT[^;]*;\n)+)} $obstruction -> rectangles]} {
         error "$::partition_lef has no M6 obstruction"
     }
     return [lmap {keyword x0 y0 x1 y1 end} [regsub -all {;} $rectangles " ; "] { list $x0 $y0 $x1 $y1 }]
@@ -182,7 +182,8 @@ proc partition_m6_to_master {} {
     set m6 [[ord::get_db_tech] findLayer M6]
     foreach band [partition_m6_bands] {
         lassign [lmap value $band { expr {round($value * $dbu)} }] x0 y0 x1 y1
-        odb::dbBox_create $master $m6 $x0 $y0 $x1 $y1
+        # Spaced as the minimum-width wires it covers, as the handed-off LEF says (DESIGNRULEWIDTH)
+        [odb::dbBox_create $master $m6 $x0 $y0 $x1 $y1] setDesignRuleWidth [$m6 getWidth]
     }
     puts "partition M6 obstruction: $removed top obstructions removed, [llength [partition_m6_bands]] bands on the master"
 }
@@ -274,6 +275,7 @@ set queue_centre_gap 44.4
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set lane_pin_layer M7
+set corner_keep_out 1.0 ;# um from the die's west and east edges kept free of south pins
 set side_pin_layer M4
 set pin_depth 0.5
 
