@@ -257,3 +257,13 @@ named by their plusarg.
        global route of the same placement stage (two rip-up rounds), overflow
        fell from 2,541 to 908 edges.
      - top closure record (pins and strap columns)
+   * - DR-28
+     - The partition abstract's M6 bands are 0.096 um tall, so a detailed router
+       spaces them as wide metal (0.072 um by the layer's spacing table) and
+       the top's wire on a free track, 0.032 um from each band, breaks it: the
+       free third of M6 over the partitions was not usable as drawn.
+     - high
+     - The bands carry DESIGNRULEWIDTH 0.032 in the abstract and on the
+       master's boxes in the top's detailed route, since each band covers only
+       minimum-width wires on the partition's own tracks.
+     - top closure record (abstract bands and detailed-route probe)

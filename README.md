@@ -59,7 +59,7 @@ Done in the closure round, and measured at the stage named:
 - Partition repair with new cells: 1,088 buffers at a 40% slew margin (the resizer's wire estimate left 9 of 165 slew misses at 15%), setup and hold repair, then a second full route, converged in 23 passes and 69 minutes. A stage of flavour swaps follows (`flow/partition/tune.tcl`): 96 cells faster for setup, the leaf buffer of bank 4's lane registers faster for port skew, and 13 launching registers and clock buffers slower for hold on scan-shift paths that the new route's clock wires had moved apart.
 - Partition sign-off run of the repaired route (recorded): **SIGNOFF PASS**, 28 checks passed, layout picture `runs/lds_partition_signoff_layout.png` (`runs/partition_closure.rst`).
 - Top trial against the capped route's partition views (not a figure of record): setup met after placement and the tree; after global route -132.3 ps on the issue broadcast, overflow 276 in the south port rows, and 110,717 router violations after a first iteration of 32.5 minutes on six threads (`runs/top_closure.rst`).
-- Top global route at the partitions' true M6 capacity (DR-26): the region adjustment that stood for the partitions' M6 bands had underflowed on 903 gcell edges to 65,531 tracks each (GRT-0113), so the global router saw M6 over the partitions as free and the detailed router met the bands. The bands now stand as the top's own obstructions during global routing. With them the same database overflows on 1,362 edges; with the south pins kept off the partition grid's M7 strap columns (DR-27), on 292 (trial against the capped route's views, `runs/top_closure.rst`).
+- Top global route at the partitions' true M6 capacity (DR-26): the region adjustment that stood for the partitions' M6 bands had underflowed on 903 gcell edges to 65,531 tracks each (GRT-0113), so the global router saw M6 over the partitions as free and the detailed router met the bands. The bands now stand as the top's own obstructions during global routing. With them the same database overflows on 1,362 edges; with the south pins kept off the partition grid's M7 strap columns (DR-27), on 292 (trial against the capped route's views, `runs/top_closure.rst`). The abstract's M6 bands now carry DESIGNRULEWIDTH 0.032, without which a detailed router spaces them as wide metal and the free tracks between them are unusable (DR-28), and the south pins keep 1 um from the die's corners, where a detailed-route probe found no path from the first pin (DRT-0255).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
 - Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; it has not been routed against the signed-off partition's views. In the latest trial its global route leaves 292 overflowed edges along the south port rows, the issue broadcast into the partitions misses setup by 74.0 ps after repair, and the port registers arrive 85 ps before to 152 ps after the mean (limit 50).
