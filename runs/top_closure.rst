@@ -235,3 +235,36 @@ The latest port registers are the operand output registers of queue A
 buffers that the partition clock balance put on the register tree's root; the
 earliest are the issue stage's. Both stay open, with the overflow in the south
 port rows.
+
+Abstract bands as minimum-width wires, pins off the die's corners
+------------------------------------------------------------------
+
+A detailed-route probe (one iteration, six threads, not the stage) on that global
+route stopped in its first pass with ``DRT-0255 Maze Route cannot find path of
+net req_addr[0]``: the even spreading had put the first south pin on the die's
+first M7 track (x 0.016 um), and the router found no path from it. The south
+pins now keep 1 um from the die's west and east edges.
+
+Reading the layer rules for the probe showed a second fault. The partition
+abstract's M6 bands are 0.096 um tall, and M6's spacing table asks 0.072 um from
+metal wider than 0.033 um, so a detailed router spaces each band as wide metal:
+a top wire on a free track, 0.032 um from the bands on either side, breaks it.
+The partition's own wires under each band are minimum-width, so the bands now
+carry ``DESIGNRULEWIDTH 0.032`` in the abstract (``flow/partition/views.tcl``)
+and on the master's boxes before the top's detailed route (DR-28). The global
+router does not read that width: its M6 capacity and overflow were the same with
+and without it in a two-round trial (691,735 tracks, 876 overflowed edges).
+
+The top built again from its floorplan with both changes, against the
+signed-off partition's views, eight threads:
+
+.. code-block:: text
+
+   stage times     global place 191 s, detail place 40 s, clock tree 590 s,
+                   global route 1,567 s
+   global route    overflow 170 (M6 162, M4 7, M5 1); centre cut 74%
+                   before repair TNS -536.2 ps
+                   after repair: -36.7 ps into u_issue.issue_grant[18],
+                   TNS -448.1 ps, 141 electrical misses, hold -39.6 ps (fast,
+                   left to the routed repair stage); port registers -40.1 /
+                   +48.1 ps of the mean (slow)
