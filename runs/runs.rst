@@ -335,3 +335,21 @@ run named in the last column is in this folder.
      - n/a
      - 92,127 die
      - ``top_closure.rst``
+   * - top
+     - global route against the signed-off partition's views (8 threads)
+     - -40.7
+     - -1,568.9
+     - -23.3 (not repaired)
+     - 288
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``
+   * - top
+     - the same with pins off the die's corners and banded M6 at minimum-width spacing
+     - -36.7
+     - -448.1
+     - -39.6 (not repaired)
+     - 170
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``

@@ -36,7 +36,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 
 ## Status
 
-Malchin-LDS is **not signed off**: the partition is, the top is not. The partition's full sign-off run (scripts at 2eeb1f2, recorded in `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks passed and no pending row: routing, LVS and DRC clean, setup +1.5 ps and hold +1.5 ps at their worst corners, port skew 40.6 ps against 50, no slew or load miss, IR 0.46% / 0.52% against 0.6%. The top's figures are still the first pass's (SIGNOFF FAIL at 4fb305d); the top has not been routed against the signed-off partition's views, and its global route still overflows at the south port rows (292 edges in a trial) with the issue broadcast missing setup (-74.0 ps in that trial). Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is, the top is not. The partition's full sign-off run (scripts at 2eeb1f2, recorded in `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks passed and no pending row: routing, LVS and DRC clean, setup +1.5 ps and hold +1.5 ps at their worst corners, port skew 40.6 ps against 50, no slew or load miss, IR 0.46% / 0.52% against 0.6%. The top's figures are still the first pass's (SIGNOFF FAIL at 4fb305d); the top has been built against the signed-off partition's views only through global route, where 170 edges still overflow at the south port rows and setup misses by 36.7 ps. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
@@ -62,10 +62,10 @@ Done in the closure round, and measured at the stage named:
 - Top global route at the partitions' true M6 capacity (DR-26): the region adjustment that stood for the partitions' M6 bands had underflowed on 903 gcell edges to 65,531 tracks each (GRT-0113), so the global router saw M6 over the partitions as free and the detailed router met the bands. The bands now stand as the top's own obstructions during global routing. With them the same database overflows on 1,362 edges; with the south pins kept off the partition grid's M7 strap columns (DR-27), on 292 (trial against the capped route's views, `runs/top_closure.rst`). The abstract's M6 bands now carry DESIGNRULEWIDTH 0.032, without which a detailed router spaces them as wide metal and the free tracks between them are unusable (DR-28), and the south pins keep 1 um from the die's corners, where a detailed-route probe found no path from the first pin (DRT-0255).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; it has not been routed against the signed-off partition's views. In the latest trial its global route leaves 292 overflowed edges along the south port rows, the issue broadcast into the partitions misses setup by 74.0 ps after repair, and the port registers arrive 85 ps before to 152 ps after the mean (limit 50).
+- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; it has not been routed against the signed-off partition's views. Built through global route against the signed-off partition's views, it leaves 170 overflowed edges along the south port rows and misses setup by 36.7 ps after repair (issue stage, TNS -448.1 ps), with hold (-39.6 ps) left to the routed repair stage; it has not been routed in detail (`runs/top_closure.rst`).
 - IR drop: the partition meets its share in the recorded run (0.46% and 0.52%); the top's grid met its share only in a trial on the first pass's database. The IR sum at the partitions' pins waits for the top.
 - Flat timing across both netlists failed in the first pass (func setup -396.2 ps, hold -68.7 ps) on an unbuffered broadcast net into the partitions. The partition's views now limit each data input to the 80 ps slew at which their scalar arcs are written, so the top must buffer those nets; not yet run.
-- `make signoff` has not run from a clean checkout, and release 1.0 is not made.
+- `make signoff` has not run from a clean checkout, and release 1.0 is not made. The partition alone takes 3 h 11 min to its GDS, and the top's detailed route and repair are not yet measured, so the run does not yet fit the five hours aimed at.
 
 Own checks (not sign-off items, so not in `signoff/pending`). On the signed-off partition (database from 2eeb1f2): the scan shift simulation passes through all 10 chains of its final netlist (`make scan-check-partition`, zero delay), and the Liberty check passes on its three views (40 arcs a corner, clock-to-output within 3.3 ps of the layout at SS). From the first pass's final databases:
 - Flat timing fails as above, and the IR sum (`make ir-sum`) fails at 2.41% to 3.48% against 2.4%.
@@ -80,7 +80,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 |---|---|
 | `make check` | the test command that CI runs: lock, design, bench and mutants at both levels, the four-state check, the partition through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
 | `make model` | the two Murphi models and the reference model's self-test (outside CI, about six minutes) |
-| `make partition-all` | the partition from synthesis to GDS and its views for the top |
+| `make partition-all` | the partition from synthesis to GDS and its views for the top (3 h 11 min from the netlist to the GDS at eight threads, two detailed routes of it) |
 | `make top` | the top from synthesis to GDS |
 | `make views` | GDS, LEF, Liberty, netlist, SPEF, SDC and IR reports of both levels in `build/handoff`, listed in `runs/views.rst` |
 | `make signoff` | both levels from a clean build, the sign-off command at each level, and the project's own checks |
