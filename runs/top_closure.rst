@@ -268,3 +268,22 @@ signed-off partition's views, eight threads:
                    TNS -448.1 ps, 141 electrical misses, hold -39.6 ps (fast,
                    left to the routed repair stage); port registers -40.1 /
                    +48.1 ps of the mean (slow)
+
+A detailed-route probe on this global route (one iteration, twelve threads, not
+the stage; the master's M6 bands at minimum-width spacing) passed the corner pin
+and ended its first iteration with 105,499 violations after 20.5 minutes
+(110,717 in the first trial, at six threads and the false M6 capacities):
+
+.. code-block:: text
+
+   layer            M2      M3      M4     M5     M6     M7    vias
+   short         15,369   6,634   7,126  1,372  2,641    134   1,854
+   eolKeepOut    16,627   8,546  10,886  2,377    727    119       -
+   spacing, EOL   8,970   8,936   5,478  1,763  1,056    275   4,569
+
+Four in five violations lie on M2 to M4, where the spine's cells and the
+partitions' port-edge pins are wired; M6 and M7, over the partitions, carry
+about 5,000. The top's route is therefore limited by the spine's local wiring
+density, which the global route's 70 to 74% centre cut and its overflow-free M2
+to M4 do not show. The probe was stopped in its second iteration; whether the
+router converges from there, and in what time, is not known.

@@ -62,7 +62,7 @@ Done in the closure round, and measured at the stage named:
 - Top global route at the partitions' true M6 capacity (DR-26): the region adjustment that stood for the partitions' M6 bands had underflowed on 903 gcell edges to 65,531 tracks each (GRT-0113), so the global router saw M6 over the partitions as free and the detailed router met the bands. The bands now stand as the top's own obstructions during global routing. With them the same database overflows on 1,362 edges; with the south pins kept off the partition grid's M7 strap columns (DR-27), on 292 (trial against the capped route's views, `runs/top_closure.rst`). The abstract's M6 bands now carry DESIGNRULEWIDTH 0.032, without which a detailed router spaces them as wide metal and the free tracks between them are unusable (DR-28), and the south pins keep 1 um from the die's corners, where a detailed-route probe found no path from the first pin (DRT-0255).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; it has not been routed against the signed-off partition's views. Built through global route against the signed-off partition's views, it leaves 170 overflowed edges along the south port rows and misses setup by 36.7 ps after repair (issue stage, TNS -448.1 ps), with hold (-39.6 ps) left to the routed repair stage; it has not been routed in detail (`runs/top_closure.rst`).
+- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; it has not been routed against the signed-off partition's views. Built through global route against the signed-off partition's views, it leaves 170 overflowed edges along the south port rows and misses setup by 36.7 ps after repair (issue stage, TNS -448.1 ps), with hold (-39.6 ps) left to the routed repair stage. A one-iteration detailed-route probe on it ended with 105,499 violations, four in five on M2 to M4 in the spine; the top has not been routed in detail (`runs/top_closure.rst`).
 - IR drop: the partition meets its share in the recorded run (0.46% and 0.52%); the top's grid met its share only in a trial on the first pass's database. The IR sum at the partitions' pins waits for the top.
 - Flat timing across both netlists failed in the first pass (func setup -396.2 ps, hold -68.7 ps) on an unbuffered broadcast net into the partitions. The partition's views now limit each data input to the 80 ps slew at which their scalar arcs are written, so the top must buffer those nets; not yet run.
 - `make signoff` has not run from a clean checkout, and release 1.0 is not made. The partition alone takes 3 h 11 min to its GDS, and the top's detailed route and repair are not yet measured, so the run does not yet fit the five hours aimed at.
