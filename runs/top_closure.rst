@@ -287,3 +287,21 @@ about 5,000. The top's route is therefore limited by the spine's local wiring
 density, which the global route's 70 to 74% centre cut and its overflow-free M2
 to M4 do not show. The probe was stopped in its second iteration; whether the
 router converges from there, and in what time, is not known.
+
+The same placed database routed globally at the capacities that the partition's
+crossbar band was measured to take (adjustments M2 0.45, M3 0.35, M4 0.1, M5 0.3;
+two rip-up rounds, eight threads, a trial not kept) shows where the detailed
+router's misses come from:
+
+.. code-block:: text
+
+   overflow   25,566 edges: M6 12,028, M4 8,365, M2 4,920
+   where      spine horizontal 15,219, of them 15,173 between x 120 and
+              240 um (the centre 120 um: issue stage, scheduler and return
+              merge); south partitions' rows 9,041
+
+So the spine's centre carries more horizontal wiring than its M2 and M4 can
+take once pin access and the strap tracks are counted, as the partition's
+crossbar band did before its fences. The top's global route stage still runs
+without those adjustments; that and the spine's arrangement (issue stage and
+return merge for each side) are the next changes.
