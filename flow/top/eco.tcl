@@ -13,22 +13,42 @@ set ::clock_tree_built 1
 read_constraints func
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl
-set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 set reports $build_dir/reports
 
 foreach corner {slow fast} { read_spef -corner $corner $build_dir/9_detail_route.spef }
 read_constraints func
 report_corner_slack
+report_tns
+report_clock_arrivals $reports/10_eco_clock_before.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_electrical_before.rpt
 
-# REPAIR
-set snapshot [eco_snapshot]
-# The master carries the partition's M6 bands from the detailed route on, and a master's obstruction can't be taken
-# off again (odb keeps the box), so this incremental global route sees each partition blocked on M6 and M7 whole and
-# routes new nets round it.
-global_route -start_incremental -allow_congestion
-repair_electrical
-repair_setup_modes 0
-repair_hold_modes
-set rerouted [eco_route $snapshot $reports/10_eco_drc.rpt $build_dir/10_eco.odb]
-puts "eco: $rerouted nets rerouted"
+# FLAVOUR SWAPS
+# A repair with new or larger cells needs their wires, and a routed database routes again only whole (see eco_route):
+# one more full detailed route of the top. So the top's repair on the routed database keeps every footprint and
+# changes no wire. Setup first, in func and in the self-test, whose BIST write-data paths func does not time; then the
+# port registers' clocks; then hold, by slower flavours on the failing paths, as long as setup keeps its floor.
+# Misses that need new cells (slew, capacitance, hold beyond the flavours) are reported and stay open.
+set swapped 0
+foreach mode {func bist} {
+    read_constraints $mode
+    incr swapped [vt_swap_setup $eco_setup_margin]
+}
+read_constraints func
+puts "eco: $swapped cells moved to a faster flavour"
+set balanced 0
+for {set round 1} {$round <= 3} {incr round} {
+    if {[set moved [balance_port_clocks $eco_port_clock_limit]] == 0} break
+    incr balanced $moved
+}
+puts "eco: $balanced clock buffers moved for the port registers"
+set slowed [vt_swap_hold $eco_hold_margin $eco_hold_setup_floor]
+puts "eco: $slowed cells moved to a slower flavour"
+
+report_corner_slack
+report_tns
+report_clock_arrivals $reports/10_eco_clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_electrical.rpt
+puts [format "eco result: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" \
+    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+write_db $build_dir/10_eco.odb

@@ -98,15 +98,22 @@ proc report_corner_slack {} {
     }
 }
 
-# Mean, spread and port registers' offsets of each clock's register arrivals, and the macros' clock pins
-proc report_clock_arrivals {file} {
-    set out [open $file w]
+# Registers on port paths, as sign-off's port skew check takes them: the endpoints of the data inputs and the
+# startpoints of the outputs, as a dictionary of instance names.
+proc port_registers {} {
     set skip [get_ports {core_clk ring_clk scan_en}]
     set inputs [lmap port [all_inputs] { if {$port in $skip} continue; set port }]
     set port_registers {}
     foreach pin [concat [get_fanout -from $inputs -flat -endpoints_only] [get_fanin -to [all_outputs] -flat -startpoints_only]] {
         dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
     }
+    return $port_registers
+}
+
+# Mean, spread and port registers' offsets of each clock's register arrivals, and the macros' clock pins
+proc report_clock_arrivals {file} {
+    set out [open $file w]
+    set port_registers [port_registers]
     puts $out [format "%-8s %-6s %6s %8s %8s %8s %8s %8s" clock corner sinks mean min max "port lo" "port hi"]
     foreach clock {core_clk ring_clk} {
         lassign [::clock_arrival::measure $clock] name pins means
@@ -135,6 +142,50 @@ proc report_clock_arrivals {file} {
         puts $out $line
     }
     close $out
+}
+
+# Port registers clocked more than limit (ps) after or before their clock's mean register arrival at either corner get
+# the next faster or slower flavour of the clock buffer that drives them, which keeps its footprint and the route.
+# Each buffer moves once a round, and a buffer that drives both late and early port registers stays. Returns the
+# number of buffers moved.
+proc balance_port_clocks {limit} {
+    set db [ord::get_db]
+    set port_registers [port_registers]
+    set leaves {}
+    foreach clock {core_clk ring_clk} {
+        lassign [::clock_arrival::measure $clock] name pins means
+        dict for {pin corners} $pins {
+            if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+            dict for {corner time} $corners {
+                set offset [expr {($time - [dict get $means $corner]) * 1e12}]
+                if {abs($offset) <= $limit} continue
+                set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+                if {$driver eq "NULL"} continue
+                dict lappend leaves [[$driver getInst] getName] \
+                    [list [expr {$offset > 0 ? "late" : "early"}] [format "%s %+.1f ps at %s" [get_full_name $pin] $offset $corner]]
+            }
+        }
+    }
+    set moved 0
+    dict for {name reasons} $leaves {
+        set directions [lsort -unique [lmap reason $reasons { lindex $reason 0 }]]
+        set reason [lindex $reasons 0 1]
+        if {[llength $directions] > 1} {
+            puts "port clock: $name drives late and early port registers, left as it is; $reason"
+            continue
+        }
+        set inst [[ord::get_db_block] findInst $name]
+        set master [[$inst getMaster] getName]
+        set flavor [expr {$directions eq "late" ? [faster_flavor $master] : [slower_flavor $master]}]
+        if {$flavor eq "" || [set new [$db findMaster $flavor]] eq "NULL" || [$new getWidth] != [[$inst getMaster] getWidth]} {
+            puts "port clock: $name ($master) has no [expr {$directions eq "late" ? "faster" : "slower"}] flavour; $reason"
+            continue
+        }
+        $inst swapMaster $new
+        incr moved
+        puts "port clock: $name to $flavor for $reason"
+    }
+    return $moved
 }
 
 # Two of every three M6 tracks over a partition are its own (the bands of its M6 obstruction). The global router
@@ -328,6 +379,12 @@ set partition_insertion_report build/partition/reports/final_clock.txt
 if {![file exists $partition_insertion_report]} { set partition_insertion_report build/partition/reports/cts_clock.txt }
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 6
+# Repair on the routed database by flavour swaps: setup to this margin (ps), port registers' clocks within this
+# offset of the mean (ps, sign-off takes 50), hold to this margin while setup keeps the floor (ps)
+set eco_setup_margin 5
+set eco_port_clock_limit 40
+set eco_hold_margin 2
+set eco_hold_setup_floor 2
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
 # ROUTING
