@@ -353,3 +353,21 @@ run named in the last column is in this folder.
      - n/a
      - 92,127 die
      - ``top_closure.rst``
+   * - top
+     - trial: placement and global route at the detailed router's measured capacities (M2 0.45, M3 0.35, M4 0.1, M5 0.3); stopped in repair
+     - -574.2 (before repair)
+     - -123,078.8
+     - not repaired
+     - 66,988
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``
+   * - top
+     - trial: the same with one site of padding each side of every cell; stopped in repair
+     - n/a
+     - -347,384.5
+     - not repaired
+     - 97,322
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``

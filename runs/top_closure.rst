@@ -305,3 +305,58 @@ take once pin access and the strap tracks are counted, as the partition's
 crossbar band did before its fences. The top's global route stage still runs
 without those adjustments; that and the spine's arrangement (issue stage and
 return merge for each side) are the next changes.
+
+Placement at the detailed router's capacities
+---------------------------------------------
+
+Two trial builds of the top from its floorplan, each at seven threads against
+the signed-off partition's views, gave the placer and the global router the
+capacities that the partition's crossbar band was measured to take (layer
+adjustments M2 0.45, M3 0.35, M4 0.1, M5 0.3, set before global placement so
+that its routability mode inflates the cells where the estimate overflows, and
+again before global routing). The second trial also padded every cell by one
+site on each side for the M2 pin access that the detailed-route probe lacked.
+Neither is kept in the flow.
+
+.. code-block:: text
+
+                        capacities only           capacities and padding
+   global place         217 s, inflation +50.2%,  264 s, inflation +27.8%,
+                        target not reached        target not reached
+                        (5.03% tiles overflowed)  (4.78%)
+   detail place         +43.3 ps                  +40.9 ps
+   clock tree           690 s; core_clk slow      612 s; core_clk slow
+                        mean 576.6, 475.3-654.9;  mean 485.9, 444.3-519.8;
+                        port registers            port registers
+                        -47.4 / +78.3 ps          -38.8 / +33.8 ps
+   global route         overflow 66,988           overflow 97,322
+   (20 rounds, 50 min)  (M6 52,630, M4 5,873,     (M6 80,141, M4 6,137,
+                        M2 5,555, M5 1,014)       M2 6,008, M5 1,748)
+                        before repair -574.2 ps,  before repair
+                        TNS -123,078.8 ps         TNS -347,384.5 ps
+   centre cut           4,084 nets on 5,330       3,941 nets on 5,330
+                        free tracks               free tracks
+
+Both were stopped in the global route's repair. In the first, the overflowed
+gcells (from its congestion report) hold 4,116 units of horizontal overflow in
+the spine, all between x 120 and 240 um, and 13,722 on M6 over the partitions
+(6,914 north, 6,808 south): the nets that the spine cannot take detour over the
+partitions on their free M6 tracks, which is also where the setup loss comes
+from. The padding spread the cells further and made both worse.
+
+What crosses the centre line was read from the first trial's placed database:
+3,248 nets have pins on both sides of it, 510 of them the partitions' return
+data (``ret_data0`` to ``ret_data3``) into the return merge, the rest the
+request buffer's, the scheduler's and the issue stage's own nets. The request
+buffer's 4,574 registers and the issue stage's 1,432 spread over the whole
+width of the spine, and the scheduler's 629 sit between x 120 and 240 um.
+Since that cut comes from the logic and not from the placement, spreading the
+cells does not lower it: at the capacities that the detailed router can fill,
+the spine's horizontal tracks (M2, M4 and M6, and M6's free third over the
+partitions) are short by about a fifth in its centre. That agrees with the
+detailed-route probe (four in five violations on M2 to M4 in the spine). The
+remaining remedies are more horizontal tracks (a taller spine, which the die
+area goal of 92,200 um2 does not allow, or signal routing on M8 between the
+bump straps) or a smaller cut (request buffer, scheduler and issue stage split
+per side, which is an RTL change with its own review row, bench, mutants and
+coverage); neither was made.
