@@ -353,7 +353,8 @@ width of the spine, and the scheduler's 629 sit between x 120 and 240 um.
 Since that cut comes from the logic and not from the placement, spreading the
 cells does not lower it: at the capacities that the detailed router can fill,
 the spine's horizontal tracks (M2, M4 and M6, and M6's free third over the
-partitions) are short by about a fifth in its centre. That agrees with the
+partitions) do not hold its centre's nets: the global router sent them over the
+partitions and still left 4,116 units in the spine. That agrees with the
 detailed-route probe (four in five violations on M2 to M4 in the spine). The
 remaining remedies are more horizontal tracks (a taller spine, which the die
 area goal of 92,200 um2 does not allow, or signal routing on M8 between the
