@@ -267,3 +267,21 @@ named by their plusarg.
        master's boxes in the top's detailed route, since each band covers only
        minimum-width wires on the partition's own tracks.
      - top closure record (abstract bands and detailed-route probe)
+   * - DR-29
+     - The return merge ORs each bit of the four partitions' returns. Synthesis
+       folded the per-side merges of its source into one gate a bit, and the
+       placer put that gate on one side, so each bit of the other side's two
+       partitions crossed the spine's centre on its own: in the placed top,
+       1,019 of the 3,150 nets with pins on both sides of the centre line came
+       straight from the partitions' return pins, beside the issue stage's
+       1,193.
+     - high
+     - The side merges are kept as nets of their own (a keep attribute on
+       ``west_data``, ``east_data``, ``west_mask`` and ``east_mask``), which
+       leaves function unchanged. With the same flow, 19 partition return
+       nets cross the centre and each bit's side merge crosses once (2,557
+       nets in all); the centre cut of a global route fell from 4,078 to
+       3,322 nets, and one at the
+       detailed router's measured capacities from 25,566 to 8,641 units of
+       overflow. Bench, coverage and mutants passed on the change.
+     - top closure record (return merge per side)

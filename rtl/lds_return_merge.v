@@ -40,11 +40,14 @@ module lds_return_merge (
 
 // PER SIDE
 // Partitions 0 and 1 are merged on the west side and 2 and 3 on the east side,
-// so only one return bus crosses the centre.
-wire [511:0] west_data = ret_data0 | ret_data1;
-wire [511:0] east_data = ret_data2 | ret_data3;
-wire [15:0]  west_mask = ret_mask0 | ret_mask1;
-wire [15:0]  east_mask = ret_mask2 | ret_mask3;
+// so only one return bus crosses the centre. The side merges are kept as nets
+// of their own, since synthesis otherwise folds the four returns of a bit into
+// one gate, and the placer can then put that gate on one side only, where every
+// return bit of the other side's two partitions crosses the centre.
+(* keep *) wire [511:0] west_data = ret_data0 | ret_data1;
+(* keep *) wire [511:0] east_data = ret_data2 | ret_data3;
+(* keep *) wire [15:0]  west_mask = ret_mask0 | ret_mask1;
+(* keep *) wire [15:0]  east_mask = ret_mask2 | ret_mask3;
 
 // FINAL MERGE
 // The first pass writes every lane, so lanes it does not serve are filled with zeros.

@@ -361,3 +361,47 @@ area goal of 92,200 um2 does not allow, or signal routing on M8 between the
 bump straps) or a smaller cut (request buffer, scheduler and issue stage split
 per side, which is an RTL change with its own review row, bench, mutants and
 coverage); neither was made.
+
+Return merge per side
+---------------------
+
+What crosses the centre line, read from the placed top (``6_detail_place``,
+against the signed-off partition's views) by tracing each net with pins on
+both sides back through buffers and inverters to its source:
+
+.. code-block:: text
+
+   source                      before   with the side merges kept
+   issue stage registers        1,193   1,190
+   partition return pins        1,019      19
+   logic (gates)                  695   1,067 (504 of them the side merges,
+                                               once a bit)
+   request buffer                 128     104
+   other                          115     177
+   total                        3,150   2,557
+
+The return merge's source already merged partitions 0 and 1 on the west side
+and 2 and 3 on the east side (one OR a side and bit), but synthesis folded the
+four returns of each bit into one gate and the placer put it on one side, so
+both partitions of the other side sent each bit across the centre. The side
+merges now stand as kept nets (DR-29). Bench, coverage and mutants passed on
+the change (``signoff run --only lock,design,bench,coverage,mutants``: 16 of 16
+bench items, latency 9 cycles, 16 dwords a cycle); synthesis gives 28,776
+cells against 27,645.
+
+The same two-round trial global route of each placed database at the detailed
+router's measured capacities (M2 0.45, M3 0.35, M4 0.1, M5 0.3):
+
+.. code-block:: text
+
+                      before                    side merges kept
+   overflow total     25,566                    8,641
+                      (M6 12,028, M4 8,365,     (M6 3,788, M4 3,234,
+                      M2 4,920)                 M2 1,514)
+   wire demand        2,341,039                 2,165,585
+   centre cut         4,078 nets, 77% of free   3,322 nets, 62%
+                      tracks                    tracks
+
+The issue stage's broadcast (1,190 nets) is now the larger share of the cut; it
+reaches all four partitions and crosses the centre once a bit however it is
+placed.
