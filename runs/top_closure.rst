@@ -405,3 +405,31 @@ router's measured capacities (M2 0.45, M3 0.35, M4 0.1, M5 0.3):
 The issue stage's broadcast (1,190 nets) is now the larger share of the cut; it
 reaches all four partitions and crosses the centre once a bit however it is
 placed.
+
+The top with the side merges kept, built with the committed flow from its
+floorplan at eight threads against the signed-off partition's views:
+
+.. code-block:: text
+
+   stage times     global place 291 s, detail place 35 s, clock tree 536 s,
+                   global route 881 s
+   detail place    +43.6 ps
+   clock tree      core_clk slow mean 488.6 ps, 451.2-562.6; port registers
+                   -37.4 / +53.7 ps of the mean
+   global route    overflow 285 (M6 only, the south port rows); centre cut
+                   3,240 nets on 5,330 free tracks (61%, 74% before)
+                   before repair -61.1 ps (ring priority mode into the issue
+                   grant), TNS -1,822.9 ps
+                   the repair met setup (+4.2 ps) and slew (192 buffers in
+                   156 nets); after legalising and routing its cells again,
+                   -73.8 ps into u_issue.issue_grant[6], TNS -2,917.2 ps,
+                   118 slew pins (worst 619 ps), hold -22.1 ps (fast)
+                   port registers -50.6 / +61.7 ps of the mean (slow)
+
+So the global route's repair loses what it gains once its cells are legalised
+and their nets routed again: the estimate it repairs against is not the route
+that follows. A repair in two rounds, with the routed repair's margins (slew
+40%, load 20%) and hold in the second round, was tried on the same clock-tree
+database and stopped: its first slew repair had not finished its first tenth
+of the nets after 17 minutes on one thread (each new buffer is routed again at
+once in the incremental mode). It is not in the flow.
