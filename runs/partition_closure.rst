@@ -572,3 +572,25 @@ path is the reset input into the BIST controller, and the worst hold path a
 scan-shift connection; neither was chosen by the repair, they are what the swaps
 left at the edge. The layout picture of this database is
 ``lds_partition_signoff_layout.png``.
+
+Incremental repair on the signed-off route (trial)
+--------------------------------------------------
+
+A trial, not part of the flow, for a repair that places cells without routing
+the whole block again: on the swapped database (``5_4_tune``) with its SPEF,
+hold repair at an 8 ps margin placed 80 hold buffers (1% cap), the other cells
+locked through legalisation, then ``global_route -end_incremental`` and
+``detailed_route`` in the same session (three threads).
+
+.. code-block:: text
+
+   attempt 1   391 -> 60 -> 55 violations, then DRT-0206 in the guide-tile
+               pass: ret_data[336] "1 pin not visited", a net the repair
+               did not touch (16 minutes)
+   attempt 2   that net's wires destroyed too: 92 -> 90 -> 53 -> 45, then 45
+               unchanged from iteration 10 to 60, all in one spot at
+               x 91-92 um, y 6-7 um (M3 to M5 shorts, end-of-line and cut
+               spacing on eight nets); 2,678 s for both attempts
+
+So an incremental route in a new session runs once the nets that the router
+refuses are dropped as well, but it left a local cluster that it did not clear.

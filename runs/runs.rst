@@ -371,3 +371,39 @@ run named in the last column is in this folder.
      - n/a
      - 92,127 die
      - ``top_closure.rst``
+   * - top
+     - return merge's side merges kept (DR-29), through global route
+     - -73.8
+     - -2,917.2
+     - -22.1 (FF, not repaired)
+     - 285
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``
+   * - top
+     - detailed route of that global route, stopped by hand in iteration 8 (not converged, no database)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,477
+     - 92,127 die
+     - ``top_closure.rst``
+   * - top
+     - trial: partial placement blockage of 30% over the spine's centre; stopped in detailed placement
+     - -84.8 (global place)
+     - -1,503.5
+     - n/a
+     - n/a
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``
+   * - partition
+     - trial: incremental repair on the signed-off route (80 hold buffers, one untouched net dropped)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 45
+     - 14,329 core
+     - ``partition_closure.rst``

@@ -433,3 +433,36 @@ that follows. A repair in two rounds, with the routed repair's margins (slew
 database and stopped: its first slew repair had not finished its first tenth
 of the nets after 17 minutes on one thread (each new buffer is routed again at
 once in the incremental mode). It is not in the flow.
+
+Detailed route of the top with the side merges kept
+----------------------------------------------------
+
+The detailed-route stage (``flow/top/detail_route.tcl``, twelve threads) on
+that global route, stopped by hand in its ninth iteration, without a
+database:
+
+.. code-block:: text
+
+   iteration          0       1       2       3       4       5       6       7
+   violations    75,072  44,642  43,838  28,231  23,225  20,825  19,333  18,477
+   minutes         14.4    15.8    10.2    16.3    14.2    12.3    12.3    12.2
+
+105,499 after iteration 0 on the top without the side merges (the probe above).
+After iteration 2, 33,333 of the 33,512 markers that its report lists (it keeps
+at most 10,000 of a type) lie in the spine, 30,409 of
+them between x 90 and 240 um, and 28,445 on M2 to M4 (shorts, end-of-line
+keep-outs and spacing). The spine's cell density by 30 um column of the placed
+database is 40.2% and 43.9% at x 150 to 210 um (scheduler and issue stage)
+against 19% to 33% elsewhere. The router still gains about a tenth an
+iteration; at that rate it does not reach zero in the 64 iterations that it
+runs, so the centre still needs fewer wires or more room before the next
+route.
+
+A trial placement (not kept) with a partial placement blockage of 30% over the
+spine's centre (x 120 to 240 um, the density of the columns that routed with
+few markers) emptied the centre to 14% to 26% but piled the cells just outside
+it (53% to 65% at x 60 to 120 um, 47% to 60% at x 240 to 300 um), and global
+placement's timing fell to -84.8 ps (+43.6 without it); its detailed placement
+had not finished after ten minutes and was stopped. The placer takes such a
+blockage as a wall, so a lower centre density needs a graded limit over a
+wider span, or fewer cells and wires at the centre.

@@ -21,13 +21,13 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Request latency | <= 10 cycles | 9 on the current RTL (8 in the first pass) | bench `+test=workload`, `--only bench` at 3a3d183 |
 | Pop latency | <= 4 cycles | 2 | bench `+test=workload` |
 | Partition size | 26,000 cells estimated, 52,000 ceiling | 31,329 cells synthesized | partition sign-off (size PASS) |
-| Top size | 18,000 cells estimated, 36,000 ceiling | 27,541 cells synthesized (37,351 after placement, tree and hold repair) | top sign-off (size PASS) |
+| Top size | 18,000 cells estimated, 36,000 ceiling | 27,541 cells synthesized (37,351 after placement, tree and hold repair) in the recorded run; 28,776 synthesized on the current RTL (DR-29) | top sign-off (size PASS) at 4fb305d; synthesis at 16ccafc |
 | Atomic units | 4 to 8 | 4 (peak 16 atomics a cycle when each pair's atomics alternate between its banks; bench 16.00) | `atomic_units.rst`, bench `+test=workload` |
 | SLVT share | <= 25% of cells | partition 7.1%, top 7.8% (final databases) | `scripts/slvt_share.tcl` |
 | Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 50.2% utilization at the end (cells 4,311 um2) | partition sign-off at 2eeb1f2 |
 | Top outline, channels | channels <= 12 um | die 355.428 x 259.2 um (92,127 um2), channel 10.908 um, spine 86.4 um | floorplan check, final database |
 | Pin sides, chains, macros | as planned | PASS at both levels on the final databases | `scripts/check_floorplan.tcl` |
-| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC clean (repaired route, converged in 23 passes); top 30,698 after two passes | partition sign-off at 2eeb1f2, `partition_closure.rst`; `top_route.rst` |
+| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC clean (repaired route, converged in 23 passes); top 30,698 after two passes (recorded run); the current top not converged: 18,477 after iteration 7 of its detailed route, stopped | partition sign-off at 2eeb1f2, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at 16ccafc) |
 | Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.46% (VDD) and 0.52% (VSS); top 4.69% and 5.18% (first pass); sum at the partitions 2.41% to 3.48% in the first pass, not run again | partition sign-off at 2eeb1f2; top at 4fb305d; `scripts/ir_sum.py` |
 | Power | (estimate) | partition 55.5 mW (bank macros from their typical-only views), top 369.6 mW (first pass) in the workload's peak window | partition at 2eeb1f2, top at 4fb305d |
 | Scan shift | every chain shifts | partition 10 chains, top 61 chains PASS on the final netlists | `tests/scan` |
@@ -40,7 +40,7 @@ Malchin-LDS is **not signed off**: the partition is, the top is not. The partiti
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
-- The RTL of the partition, frozen at 20824f6, and of the top with two changes that the sign-off reports called for (DR-24, DR-25): the request ports feed plain registers (request latency 9 cycles), and each queue macro pair makes its own BIST pattern.
+- The RTL of the partition, frozen at 20824f6, and of the top with three changes that the sign-off reports and the top's route called for (DR-24, DR-25, DR-29): the request ports feed plain registers (request latency 9 cycles), each queue macro pair makes its own BIST pattern, and the return merge keeps its per-side merges as nets of their own, so each return bit crosses the spine's centre once. Bench, coverage and mutants pass on the current RTL (`signoff run --only lock,design,bench,coverage,mutants`, 16 of 16 bench items).
 - The self-checking bench with twelve runs. On the current RTL it passes 12 of 12, with 100% line and branch coverage and 29 of 30 mutants (the survivor delays BIST entry after a core reset by a timing that the specification leaves free); `signoff run --only lock,design,bench,coverage,mutants` at 3a3d183.
 - The constraints by mode, scan chains, clock trees, power grids and GDS at both levels (first pass), and the hand-off view scripts of both levels with their Liberty-against-layout check.
 
@@ -61,8 +61,13 @@ Done in the closure round, and measured at the stage named:
 - Top trial against the capped route's partition views (not a figure of record): setup met after placement and the tree; after global route -132.3 ps on the issue broadcast, overflow 276 in the south port rows, and 110,717 router violations after a first iteration of 32.5 minutes on six threads (`runs/top_closure.rst`).
 - Top global route at the partitions' true M6 capacity (DR-26): the region adjustment that stood for the partitions' M6 bands had underflowed on 903 gcell edges to 65,531 tracks each (GRT-0113), so the global router saw M6 over the partitions as free and the detailed router met the bands. The bands now stand as the top's own obstructions during global routing. With them the same database overflows on 1,362 edges; with the south pins kept off the partition grid's M7 strap columns (DR-27), on 292 (trial against the capped route's views, `runs/top_closure.rst`). The abstract's M6 bands now carry DESIGNRULEWIDTH 0.032, without which a detailed router spaces them as wide metal and the free tracks between them are unusable (DR-28), and the south pins keep 1 um from the die's corners, where a detailed-route probe found no path from the first pin (DRT-0255).
 
+- Top placement at the detailed router's capacities (trial, not kept): with the partition's measured layer adjustments before placement and global route, the top overflows by 66,988 units (97,322 with one site of padding a cell), nearly all horizontal in the spine's centre or detouring over the partitions on M6; spreading the cells does not lower the centre cut, which the logic sets (`runs/top_closure.rst`).
+- Centre cut by source: of the 3,150 nets with pins on both sides of the spine's centre line, 1,193 are the issue stage's broadcast and 1,019 came straight from the partitions' return pins, because synthesis folded the return merge's per-side ORs into one gate a bit. With the side merges kept (DR-29) 19 return nets cross, the centre cut falls from 74% to 61% of the free tracks at the global route, and a trial global route at the measured capacities from 25,566 to 8,641 units of overflow.
+- Top repair on the routed database by flavour swaps only (setup in `func` and `bist`, the port registers' clock buffers both ways, hold), since a repair with new cells routes the whole top again (`flow/top/eco.tcl`; run end to end on the first pass's routed top).
+
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; it has not been routed against the signed-off partition's views. Built through global route against the signed-off partition's views, it leaves 170 overflowed edges along the south port rows and misses setup by 36.7 ps after repair (issue stage, TNS -448.1 ps), with hold (-39.6 ps) left to the routed repair stage. A one-iteration detailed-route probe on it ended with 105,499 violations, four in five on M2 to M4 in the spine; the top has not been routed in detail (`runs/top_closure.rst`).
+- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; the top has not been routed to a clean database against the signed-off partition's views. With the return merge's side merges kept (DR-29) and the committed flow (scripts at 16ccafc), it reaches global route with 285 overflowed M6 edges in the south port rows, a centre cut of 61%, setup -73.8 ps after repair (the ring's priority mode into the issue grant, TNS -2,917.2 ps; the repair met setup on its estimate and lost it once its cells were legalised and routed again), 118 slew pins and hold -22.1 ps (FF). Its detailed route fell from 75,072 violations to 18,477 in eight iterations (12 to 16 minutes each at twelve threads) and was stopped without a database; nine in ten markers lie in the spine's centre (x 90 to 240 um), most on M2 to M4, where the cell density reaches 40% to 44% against 19% to 33% elsewhere and the issue stage's 1,190 broadcast nets cross. A placement blockage there only moved the cells to its edges. The centre needs fewer wires or a graded density limit before the next route (`runs/top_closure.rst`).
+- Top repair with new cells: the committed repair stage on the routed database only swaps flavours. An incremental route of new cells in a new session ran on the signed-off partition once one net that the router refused was dropped too, but stopped at 45 violations in one spot (trial, `runs/partition_closure.rst`), so the top's slew, capacitance and hold misses that need cells have no repair after detailed routing yet.
 - IR drop: the partition meets its share in the recorded run (0.46% and 0.52%); the top's grid met its share only in a trial on the first pass's database. The IR sum at the partitions' pins waits for the top.
 - Flat timing across both netlists failed in the first pass (func setup -396.2 ps, hold -68.7 ps) on an unbuffered broadcast net into the partitions. The partition's views now limit each data input to the 80 ps slew at which their scalar arcs are written, so the top must buffer those nets; not yet run.
 - `make signoff` has not run from a clean checkout, and release 1.0 is not made. The partition alone takes 3 h 11 min to its GDS, and the top's detailed route and repair are not yet measured, so the run does not yet fit the five hours aimed at.
