@@ -466,3 +466,9 @@ placement's timing fell to -84.8 ps (+43.6 without it); its detailed placement
 had not finished after ten minutes and was stopped. The placer takes such a
 blockage as a wall, so a lower centre density needs a graded limit over a
 wider span, or fewer cells and wires at the centre.
+
+The congestion map of that global route (``lds_top_side_merge_congestion.png``
+in this folder, the global-route stage's own picture, reduced) shows the same
+centre: the spine's lower band and the span between the queue macros nearest
+the centre are over 80% of their capacity, with the partitions drawn full
+because their own layers are obstructions to the top.
