@@ -472,3 +472,26 @@ in this folder, the global-route stage's own picture, reduced) shows the same
 centre: the spine's lower band and the span between the queue macros nearest
 the centre are over 80% of their capacity, with the partitions drawn full
 because their own layers are obstructions to the top.
+
+Placement density of the spine
+------------------------------
+
+The placer's target density was 0.45 while the spine is 20% full, so it packed
+the centre to the target: 40.2% and 43.9% in the 30 um columns at x 150 to 210
+um, where nine in ten detailed-route markers lay, while the columns that routed
+with few markers stood at about a third (x 240 to 270 um: 32.7%, 1,081 markers
+after iteration 2). With the target at 0.33 (same netlist, side merges kept,
+twelve threads; two-round trial global route at the measured capacities):
+
+.. code-block:: text
+
+                        density 0.45              density 0.33
+   detail place         +43.6 ps                  +40.5 ps, TNS 0
+   overflow total       8,641                     2,772
+                        (M6 3,788, M4 3,234,      (M4 1,363, M6 1,043,
+                        M2 1,514)                 M2 311)
+   spine horizontal     5,658                     2,038
+   south rows           2,878                     674
+   centre cut           3,322 nets (62%)          3,282 nets (62%)
+
+The flow now places at 0.33. The top has not been routed at it.

@@ -361,7 +361,11 @@ set scan_chains {
 }
 
 # PLACEMENT
-set place_density 0.45
+# The spine is 20% full, but at 0.45 the placer packed its centre (scheduler, issue stage) to 40-44% by 30 um column,
+# where nine in ten detailed-route markers lay; the columns that routed with few markers stood at about a third. At
+# 0.33 a trial global route at the detailed router's capacities overflowed by 2,772 units against 8,641, with
+# placement slack unchanged (+40.5 ps).
+set place_density 0.33
 set setup_margin 40 ;# global routing costs the long spine nets about this much against placement estimates
 
 # CLOCK TREE
