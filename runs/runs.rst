@@ -407,3 +407,12 @@ run named in the last column is in this folder.
      - 45
      - 14,329 core
      - ``partition_closure.rst``
+   * - top
+     - placement density 0.33, through global route
+     - -7.8
+     - -19.8
+     - -17.9 (FF, not repaired)
+     - 271
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``

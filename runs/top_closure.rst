@@ -495,3 +495,23 @@ twelve threads; two-round trial global route at the measured capacities):
    centre cut           3,322 nets (62%)          3,282 nets (62%)
 
 The flow now places at 0.33. The top has not been routed at it.
+
+The top built at 0.33 through global route (eight threads, from the same
+placed-stage inputs; the clock tree shared the machine with a CI run):
+
+.. code-block:: text
+
+   stage times     global place 260 s, detail place 30 s, clock tree 1,032 s,
+                   global route 832 s
+   clock tree      core_clk slow mean 598.1 ps, 536.9-655.7; port registers
+                   -49.7 / +44.3 ps of the mean
+   global route    overflow 271 (M6 267, the south port rows); centre cut
+                   3,234 nets on 5,330 free tracks (61%)
+                   before repair TNS -1,276.6 ps
+                   after repair -7.8 ps into u_issue.issue_grant[26],
+                   TNS -19.8 ps (-73.8 and -2,917.2 ps at 0.45); hold -1.6 ps
+                   (slow) and -17.9 ps (fast, a queue macro's write data);
+                   64 slew pins (118 at 0.45); port registers -57.1 / +51.1 ps
+                   of the mean (slow)
+
+Not yet routed in detail.

@@ -66,7 +66,7 @@ Done in the closure round, and measured at the stage named:
 - Top repair on the routed database by flavour swaps only (setup in `func` and `bist`, the port registers' clock buffers both ways, hold), since a repair with new cells routes the whole top again (`flow/top/eco.tcl`; run end to end on the first pass's routed top).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; the top has not been routed to a clean database against the signed-off partition's views. With the return merge's side merges kept (DR-29) and the committed flow (scripts at 16ccafc), it reaches global route with 285 overflowed M6 edges in the south port rows, a centre cut of 61%, setup -73.8 ps after repair (the ring's priority mode into the issue grant, TNS -2,917.2 ps; the repair met setup on its estimate and lost it once its cells were legalised and routed again), 118 slew pins and hold -22.1 ps (FF). Its detailed route fell from 75,072 violations to 18,477 in eight iterations (12 to 16 minutes each at twelve threads) and was stopped without a database; nine in ten markers lie in the spine's centre (x 90 to 240 um), most on M2 to M4, where the cell density reaches 40% to 44% against 19% to 33% elsewhere and the issue stage's 1,190 broadcast nets cross. A placement blockage there only moved the cells to its edges; a lower placement target (0.33 for 0.45, now in the flow) spreads the centre and cuts a trial global route's overflow at the detailed router's capacities from 8,641 to 2,772 units with placement slack unchanged, but the top has not been routed at it (`runs/top_closure.rst`).
+- Top: timing, electrical, clock, routing and IR rows stand at the first pass's figures; the top has not been routed to a clean database against the signed-off partition's views. With the return merge's side merges kept (DR-29) and the committed flow (scripts at 16ccafc), it reaches global route with 285 overflowed M6 edges in the south port rows, a centre cut of 61%, setup -73.8 ps after repair (the ring's priority mode into the issue grant, TNS -2,917.2 ps; the repair met setup on its estimate and lost it once its cells were legalised and routed again), 118 slew pins and hold -22.1 ps (FF). Its detailed route fell from 75,072 violations to 18,477 in eight iterations (12 to 16 minutes each at twelve threads) and was stopped without a database; nine in ten markers lie in the spine's centre (x 90 to 240 um), most on M2 to M4, where the cell density reaches 40% to 44% against 19% to 33% elsewhere and the issue stage's 1,190 broadcast nets cross. A placement blockage there only moved the cells to its edges; a lower placement target (0.33 for 0.45, now in the flow) spreads the centre and cuts a trial global route's overflow at the detailed router's capacities from 8,641 to 2,772 units with placement slack unchanged, and built through global route at it the top misses setup by 7.8 ps (TNS -19.8 ps) with 271 overflowed M6 edges, 64 slew pins and hold -17.9 ps (FF); it has not been routed in detail at it (`runs/top_closure.rst`).
 - Top repair with new cells: the committed repair stage on the routed database only swaps flavours. An incremental route of new cells in a new session ran on the signed-off partition once one net that the router refused was dropped too, but stopped at 45 violations in one spot (trial, `runs/partition_closure.rst`), so the top's slew, capacitance and hold misses that need cells have no repair after detailed routing yet.
 - IR drop: the partition meets its share in the recorded run (0.46% and 0.52%); the top's grid met its share only in a trial on the first pass's database. The IR sum at the partitions' pins waits for the top.
 - Flat timing across both netlists failed in the first pass (func setup -396.2 ps, hold -68.7 ps) on an unbuffered broadcast net into the partitions. The partition's views now limit each data input to the 80 ps slew at which their scalar arcs are written, so the top must buffer those nets; not yet run.
