@@ -18,6 +18,15 @@ if {[info exists ::env(TOP_DROUTE_END_ITER)]} {
     set end_iteration [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
     puts "detailed route stops after iteration $::env(TOP_DROUTE_END_ITER) (TOP_DROUTE_END_ITER)"
 }
+# TOP_DROUTE_SNAPSHOTS names a folder where the router writes its database after every iteration (drt_iterN.odb), so
+# that a route stopped by hand still leaves its last finished iteration for study; the stage's own database is
+# written only at the router's end.
+if {[info exists ::env(TOP_DROUTE_SNAPSHOTS)]} {
+    file mkdir $::env(TOP_DROUTE_SNAPSHOTS)
+    set_debug_level DRT snapshot 1
+    detailed_route_debug -snapshot_dir [file normalize $::env(TOP_DROUTE_SNAPSHOTS)]
+    puts "detailed route snapshots in $::env(TOP_DROUTE_SNAPSHOTS)"
+}
 detailed_route -output_drc $build_dir/reports/9_detail_route_drc.rpt -drc_report_iter_step 1 -verbose 1 {*}$end_iteration
 check_antennas
 

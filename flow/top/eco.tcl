@@ -41,7 +41,14 @@ for {set round 1} {$round <= 3} {incr round} {
     incr balanced $moved
 }
 puts "eco: $balanced clock buffers moved for the port registers"
-set slowed [vt_swap_hold $eco_hold_margin $eco_hold_setup_floor]
+# Hold in every mode: the queue BIST's paths are timed only in shift and bist. A swap is judged against the setup of
+# the mode it is made in, so func's setup is reported again at the end.
+set slowed 0
+foreach mode {func shift bist} {
+    read_constraints $mode
+    incr slowed [vt_swap_hold $eco_hold_margin $eco_hold_setup_floor]
+}
+read_constraints func
 puts "eco: $slowed cells moved to a slower flavour"
 
 report_corner_slack
