@@ -162,6 +162,31 @@ proc scan_ports {net} {
     return $ports
 }
 
+# A synchronizer's first stage: a flop whose D pin is launched by a scan flop of another clock, directly or through
+# up to three levels of logic cells (a synchronous reset's gate, buffers).
+proc launched_by_other_clock {inst clock} {
+    set frontier [list [$inst findITerm D]]
+    for {set level 0} {$level <= 3} {incr level} {
+        set next {}
+        foreach iterm $frontier {
+            if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set source [$driver getInst]
+            if {[$source findITerm SI] ne "NULL"} {
+                if {[scan_clock_port [$source findITerm CLK]] ne $clock} { return 1 }
+                continue
+            }
+            if {[[$source getMaster] isBlock] || [$source findITerm CLK] ne "NULL"} continue
+            foreach input [$source getITerms] {
+                if {[$input isInputSignal]} { lappend next $input }
+            }
+        }
+        set frontier $next
+    }
+    return 0
+}
+
 set scan_flops 0
 set block_inputs 0
 foreach inst [$block getInsts] {
@@ -209,12 +234,7 @@ foreach bterm [$block getBTerms] {
         if {$end ne ""} break
     }
     set clocks [lsort -unique $clocks]
-    set first_stage 0
-    if {$last ne ""} {
-        set driver [[[$last findITerm D] getNet] getFirstOutput]
-        if {$driver ne "NULL" && [[$driver getInst] findITerm SI] ne "NULL" &&
-            [scan_clock_port [[$driver getInst] findITerm CLK]] ne [lindex $clocks 0]} { set first_stage 1 }
-    }
+    set first_stage [expr {$last ne "" && [launched_by_other_clock $last [lindex $clocks 0]]}]
     set output [expr {$end eq {} ? {no output} : $end}]
     if {[llength $crossings]} {
         set passed [expr {$end eq "scan_out\[$index\]" && [llength $clocks] <= 1 && $length <= $target(chain_max) && !$first_stage}]
