@@ -216,9 +216,15 @@ Every flop is a scan flop, and the chains never mix clock domains.
      - partition p ring
      - ``ring_clk``
 
-The 61 chains are each under 400 flops long. ``scan_en`` is high only in shift,
-with both clocks at 100 MHz, and also enables every clock gate through its test
-input. Chain lengths and order come with the netlist.
+Chain lengths in the current build: the top's 20 core chains hold 420 or 421
+flops and its ring chain 97; each partition's 9 core chains hold 308 or 309 and
+its ring chain 27. A full shift of the longest chain thus takes 421 cycles, 4.21
+us at 100 MHz; the plan aimed at 400 flops a chain, which the top's 8,417 core
+flops on the 20 chains that the port list fixes cannot meet (a listed miss of
+the floorplan and scan check). ``scan_en`` is high only in shift, with both
+clocks at 100 MHz, and also enables every clock gate through its test input. No
+chain ends on the first stage of a synchronizer. Chain order comes with the
+netlist: the top stitches each chain one clock gate at a time.
 
 Power
 -----

@@ -325,7 +325,22 @@ synchronizer. The flop counts set the chain counts:
      - 1
      - 150
 
-Every chain stays under 400 flops, so a shift at 100 MHz takes under 4 us. Clock
+Every chain was to stay under 400 flops, so a shift at 100 MHz takes under 4
+us. Measured on the current netlists: partition core chains 308 or 309 flops
+and ring chain 27; top core chains 420 or 421 (8,417 flops against the 7,300
+estimated) and ring chain 97. The top's 20 core chains are fixed by the port
+list, so its chains miss the 400 aimed at by 21 flops (4.21 us a shift).
+
+The flow stitches after global placement: a domain's flops are cut into
+vertical strips of equal count, one a chain. The partition runs each strip
+north in its west half and back south in its east half. The top takes each strip
+one clock gate at a time (gates in the order of their flops' mean height, each
+gate's flops north and south in turn), since neighbours on different gated
+trees of the top's clock differ by up to 150 ps in arrival: stitched by place
+alone, its shift paths needed 3,109 hold buffers after the tree, and stitched by
+gate 557. A chain whose last flop is a synchronizer's first stage (found
+through up to three levels of logic ahead of its D pin, such as a synchronous
+reset's gate) ends on the flop before it instead. Clock
 gates through ``lds_clock_gate`` cover the partition lane registers, the bank
 pipeline registers, the input buffer, the queue output registers and both BIST
 engines.

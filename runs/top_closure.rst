@@ -710,3 +710,83 @@ the current RTL (``signoff run signoff/lds_partition.toml -j 6``, 17 min):
 SIGNOFF PASS, 29 passed, setup +1.5 ps, hold +1.5 ps, port skew 40.6 ps, IR
 0.519%, 55.45 mW, die 14,883.3 um2, as recorded at 2eeb1f2. Its report is the
 one that the top's next run reads for ``levels``.
+
+Scan stitching by clock gate, hold in every mode (build of 3e0728c)
+-------------------------------------------------------------------
+
+Three misses of the last sign-off run came from the flow, not the layout:
+
+- Chain 20 ended on ``u_ring_head.g_status[17].u_sync.meta``, a status
+  synchroniser's first stage. The stitching already moved such a flop off a
+  chain's end, but found first stages only where another clock's flop drove the
+  D pin directly; this one's D comes through the synchronous reset's AND gate.
+  The search now follows the fan-in through up to three levels of logic cells
+  (``flow/common/scan_stitch.tcl``). On the last build's final database it
+  finds 40 first stages at the top and flags chain 20's end; on the signed-off
+  partition it finds 9 and flags no chain end. The partition's global placement
+  run again with the changed script gives the same scan connection and
+  location for each of its 2,801 flops, so the partition's database stands.
+  The project's floorplan and scan check had the same blind spot (it passed
+  chain 20); it now follows the same fan-in and fails chain 20 of that
+  database (``ends on a synchronizer 1``).
+- Hold after the tree: 6,651 endpoints failed in ``func`` (worst -111.5 ps,
+  ``u_issue.issue_lane[95]/SI``), and the repair put 4,967 hold buffers in the
+  spine, 3,400 of them in the south channel where the router's markers were
+  thickest; 3,109 of them end on a scan input. Neighbours in a chain sat on
+  different gated trees of the top's clock, whose arrivals differ by up to
+  about 150 ps. The top now stitches each strip one clock gate at a time.
+- Hold in shift and ``bist`` (-57.7 ps at FF on the routed database, the queue
+  BIST's read address into the queue macros): the tree stage repaired hold in
+  ``func`` and ``bist`` on placement parasitics, where these paths met; routed,
+  the macros' clock branch (one BUFx12 for two macros, 115 ps at FF) arrives
+  136 ps after the BIST engine's. Hold is now repaired in all three modes,
+  with 55 ps more hold uncertainty on the queue macros' clock pins during the
+  repair only, and the routed repair's flavour swaps run in all three modes.
+
+Measured on the new build (eight threads to global route, as make runs them):
+
+.. code-block:: text
+
+   stage          this build                          last build (density 0.33)
+   detail place   setup +42.9 ps                      +40.5 ps
+   trial global route at the router's capacities (placed database, two rounds)
+                  overflow 4,019 (M4 2,068, M6 1,357)  2,772 (M4 1,363, M6 1,043)
+   tree, hold     func: 4,432 endpoints, worst         func: 6,651 endpoints,
+                  -142.8 ps with the macro guard,      worst -111.5 ps
+                  left at -24.7 (guard included)
+                  hold buffers 3,238 (557 end on a     4,967 (3,109 on a scan
+                  scan input, at least 440 on queue    input, 118 on queue
+                  macro inputs)                        macro inputs)
+   global route   overflow 280, setup -36.3 ps         271, -7.8 ps
+                  (queue macro read enable),           (issue grant)
+                  TNS -219.0 ps                        TNS -19.8 ps
+   cells          46,361                               48,142
+
+So stitching by gate removed 2,552 of the shift paths' hold buffers, and the
+macro guard added about 1,200 on the queue macros' write data (their hold had
+read -15.3 ps in ``func`` at sign-off). The trial global route's overflow rose
+with the same pattern as before (over the two queue macros beside the centre
+gap), and setup at global route fell by 28 ps on the read-enable path.
+
+Trial, not kept: the eight east queue macros mirrored (MY, pins to the east, so
+no macro pin faces the centre gap), placed on three threads: the same trial
+global route overflows by 5,299, again over the macro west of the gap (772 in
+one 20 x 10 um bin).
+
+Where the centre band's overflow comes from. Of the 475 nets in the overflowed
+gcells over the macro west of the gap (x 141-150, y 117-144 um), 288 are
+two- and three-pin nets between the resizer's buffers 100 to 135 um apart
+across the centre (the buffered issue broadcast and return trunks), 92 the
+return merge's per-side data, 27 a queue macro's read data and 22 the issue
+data. Many have both ends in the south channel (y 96-118 um) and are detoured
+into the macro band by the global router. A cut through a queue macro leaves
+the south and north channels (30.2 um each) on M2 and M4 and the whole spine on
+M6: at the router's capacities about 426 M2 and 566 M4 tracks a channel and 966
+M6 tracks (the centre-cut report's count beside the supply straps), some 2,950
+in all, against 3,194 to 3,314 nets across the centre line. Between
+the macros and in the centre gap the whole 86.4 um spine is open. The centre
+cut therefore overflows at the first macro either side of the gap whatever the
+placement does; what lowers it is fewer nets across the centre (the issue
+broadcast and the queue write data, a change of the architecture) or more
+channel height, which the die-area goal of at most 92,200 um2 leaves no room
+for at this outline.
