@@ -224,7 +224,7 @@ flops on the 20 chains that the port list fixes cannot meet (a listed miss of
 the floorplan and scan check). ``scan_en`` is high only in shift, with both
 clocks at 100 MHz, and also enables every clock gate through its test input. No
 chain ends on the first stage of a synchronizer. Chain order comes with the
-netlist: the top stitches each chain one clock gate at a time.
+netlist.
 
 Power
 -----

@@ -332,15 +332,16 @@ estimated) and ring chain 97. The top's 20 core chains are fixed by the port
 list, so its chains miss the 400 aimed at by 21 flops (4.21 us a shift).
 
 The flow stitches after global placement: a domain's flops are cut into
-vertical strips of equal count, one a chain. The partition runs each strip
-north in its west half and back south in its east half. The top takes each strip
-one clock gate at a time (gates in the order of their flops' mean height, each
-gate's flops north and south in turn), since neighbours on different gated
-trees of the top's clock differ by up to 150 ps in arrival: stitched by place
-alone, its shift paths needed 3,109 hold buffers after the tree, and stitched by
-gate 557. A chain whose last flop is a synchronizer's first stage (found
-through up to three levels of logic ahead of its D pin, such as a synchronous
-reset's gate) ends on the flop before it instead. Clock
+vertical strips of equal count, one a chain, and each strip runs north in its
+west half and back south in its east half. A chain whose last flop is a
+synchronizer's first stage (found through up to three levels of logic ahead of
+its D pin, such as a synchronous reset's gate) ends on the flop before it
+instead. At the top, neighbours on different gated trees differ by up to about
+150 ps in clock arrival, so its shift paths take about 3,100 hold buffers after
+the tree. Stitching each strip one clock gate at a time cut them to 557 in a
+trial, but doubled the chains' wire up and down the spine and raised the
+detailed router's markers in the spine's centre by half, so the top stitches by
+place. Clock
 gates through ``lds_clock_gate`` cover the partition lane registers, the bank
 pipeline registers, the input buffer, the queue output registers and both BIST
 engines.

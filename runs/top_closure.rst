@@ -711,8 +711,8 @@ SIGNOFF PASS, 29 passed, setup +1.5 ps, hold +1.5 ps, port skew 40.6 ps, IR
 0.519%, 55.45 mW, die 14,883.3 um2, as recorded at 2eeb1f2. Its report is the
 one that the top's next run reads for ``levels``.
 
-Scan stitching by clock gate, hold in every mode (build of 3e0728c)
--------------------------------------------------------------------
+Scan stitching by clock gate, hold in every mode (trial build of 3e0728c)
+-------------------------------------------------------------------------
 
 Three misses of the last sign-off run came from the flow, not the layout:
 
@@ -734,16 +734,17 @@ Three misses of the last sign-off run came from the flow, not the layout:
   spine, 3,400 of them in the south channel where the router's markers were
   thickest; 3,109 of them end on a scan input. Neighbours in a chain sat on
   different gated trees of the top's clock, whose arrivals differ by up to
-  about 150 ps. The top now stitches each strip one clock gate at a time.
+  about 150 ps. The trial stitched each strip one clock gate at a time.
 - Hold in shift and ``bist`` (-57.7 ps at FF on the routed database, the queue
   BIST's read address into the queue macros): the tree stage repaired hold in
   ``func`` and ``bist`` on placement parasitics, where these paths met; routed,
   the macros' clock branch (one BUFx12 for two macros, 115 ps at FF) arrives
   136 ps after the BIST engine's. Hold is now repaired in all three modes,
-  with 55 ps more hold uncertainty on the queue macros' clock pins during the
-  repair only, and the routed repair's flavour swaps run in all three modes.
+  in the trial with 55 ps more hold uncertainty on the queue macros' clock
+  pins during the repair only, and the routed repair's flavour swaps run in
+  all three modes.
 
-Measured on the new build (eight threads to global route, as make runs them):
+Measured on the trial build (eight threads to global route, as make runs them):
 
 .. code-block:: text
 
@@ -767,6 +768,27 @@ macro guard added about 1,200 on the queue macros' write data (their hold had
 read -15.3 ps in ``func`` at sign-off). The trial global route's overflow rose
 with the same pattern as before (over the two queue macros beside the centre
 gap), and setup at global route fell by 28 ps on the read-enable path.
+
+The detailed route of the trial (twelve threads, snapshots after every
+iteration) was stopped after iteration 6, since it fell more slowly than the
+last build's at every iteration:
+
+.. code-block:: text
+
+   iteration   0       1       2       3       4       5       6
+   this trial  63,228  33,579  31,625  18,920  15,931  14,405  13,615
+   last build  56,196  28,447  25,903  13,985  11,014   9,342   8,489
+
+Its markers lay where the last build's did (south channel at x 135-165 and
+180-225 um, the macro row beside the gap), half as many again on every layer
+(M2 4,400 against 2,808, M3 3,080 against 1,717, M4 3,808 against 2,352),
+although the south channel box at x 135-165 um held fewer cells (hold
+buffers 101 against 282, 363 against 384 um2 of cells). Stitched by gate,
+each chain runs up and down the spine once a gate, and the distance from each
+scan flop to the next came to 50.5 mm against 23.2 mm stitched by place. The
+top stitches by place again (the option stays in ``flow/common/scan_stitch.tcl``),
+keeps the first-stage search, and takes the macro guard by mode: 25 ps in
+``func`` (the routed miss was 15.3 ps), 65 ps in shift and ``bist`` (57.7 ps).
 
 Trial, not kept: the eight east queue macros mirrored (MY, pins to the east, so
 no macro pin faces the centre gap), placed on three threads: the same trial

@@ -13,9 +13,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 global_placement -density $place_density -timing_driven -routability_driven
 
 # SCAN CHAINS
-# Stitched one clock gate at a time: stitched by place alone, neighbours on different gated trees needed 4,966 hold
-# buffers on shift paths after the tree (worst -111 ps), 3,750 of them in the south channel.
-foreach chain [stitch_scan_chains $scan_chains 1] { puts "scan chain $chain" }
+# Stitched by place. Stitched one clock gate at a time (stitch_scan_chains ... 1), the shift paths needed 557 hold
+# buffers after the tree instead of 3,109, but the chains' wire doubled (50.5 against 23.2 mm, up and down the spine)
+# and the detailed router's markers in the spine's centre rose by half (13,615 against 8,489 after iteration 6).
+foreach chain [stitch_scan_chains $scan_chains] { puts "scan chain $chain" }
 
 # ELECTRICAL REPAIR
 # Every port gets its own buffer, so a port's load is one pin and its wire stays at the edge.

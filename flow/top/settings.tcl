@@ -81,14 +81,14 @@ proc repair_setup_modes {margin args} {
 }
 
 # Hold is repaired in every mode. The queue macros' clock pins hang on long branches whose routed wire the placement
-# estimate leaves out: paths that met hold with the tree missed it by up to 57.7 ps at FF once routed (the queue BIST's
-# read address in shift and bist). Their clock pins get queue_hold_guard (ps) more hold uncertainty while hold is
-# repaired; the sign-off constraints are not changed.
+# estimate leaves out: paths that met hold with the tree missed it once routed, by up to 15.3 ps in func (the return
+# merge's write data) and 57.7 ps in shift and bist (the queue BIST's read address), at FF. Their clock pins get
+# queue_hold_guard (ps, by mode) more hold uncertainty while hold is repaired; the sign-off constraints are not changed.
 proc repair_hold_modes {} {
     unset_dont_use $::hold_cells
     foreach mode {func shift bist} {
         read_constraints $mode
-        set_clock_uncertainty -hold [expr {$::hold_uncertainty + $::queue_hold_guard}] \
+        set_clock_uncertainty -hold [expr {$::hold_uncertainty + [dict get $::queue_hold_guard $mode]}] \
             [get_pins -of_objects [get_cells -filter "ref_name == $::queue_master" *] -filter "name == rclk || name == wclk"]
         repair_timing -hold -hold_margin $::hold_margin -setup_margin 0
     }
@@ -390,7 +390,8 @@ if {![file exists $partition_insertion_report]} { set partition_insertion_report
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_margin 6
 set hold_uncertainty 8 ;# ps, as the constraints give it
-set queue_hold_guard 55
+# 55 ps on every mode put 1,200 hold buffers on the queue macros' write data in func (build of 3e0728c)
+set queue_hold_guard {func 25 shift 65 bist 65}
 # Repair on the routed database by flavour swaps: setup to this margin (ps), port registers' clocks within this
 # offset of the mean (ps, sign-off takes 50), hold to this margin while setup keeps the floor (ps)
 set eco_setup_margin 5
