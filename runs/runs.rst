@@ -452,3 +452,21 @@ run named in the last column is in this folder.
      - 3,451 at the router; 858 DRC; 292 LVS shorts
      - 92,127 die
      - ``top_closure.rst``
+   * - top
+     - trial: scan chains stitched one clock gate at a time, queue macro hold guard of 55 ps in every mode; detailed route stopped after iteration 6 (not kept)
+     - -36.3 (global route)
+     - -219.0 (global route)
+     - 3,238 hold buffers after the tree (4,967)
+     - 280; 4,019 (trial capacities)
+     - 13,615 at iteration 6 (8,489 in the last build)
+     - 92,127 die
+     - ``top_closure.rst``
+   * - top
+     - trial: east queue macros mirrored (MY), through a two-round trial global route at the measured capacities (three threads; not kept)
+     - +42.2 (detail place)
+     - 0.0
+     - n/a
+     - 5,299 (trial capacities)
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``
