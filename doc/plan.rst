@@ -570,13 +570,23 @@ legalization.
 
 The 16 queue macros stand upright (R0 or MX, never R90, since ASAP7 is a FinFET
 process with one fixed gate direction) in one row at the height of the spine
-centre. The macros alone make 16 x 8.36 = 134 um by 28 um. We spread them over the
-die width, one in each sixteenth (22.2 um), A and B alternating by lane pair, so
-each macro stands above the south-edge operand pins of its own two lanes. Each
-macro's 208 pins are on its west edge. Escaping them on M3 and M5 at half their
-tracks takes 208 / ((1/0.036 + 1/0.048) x 0.5) = 8.6 um of channel, and the
-spacing leaves 22.2 - 8.4 = 13.8 um. The input buffer and issue register spread
-along the spine under the south-edge request ports, the scheduler sits at the
+centre. The macros alone make 16 x 8.36 = 134 um by 28 um. They stand in two
+groups of eight, A and B alternating by lane pair, packed towards the die's west
+and east edges with an 88.8 um gap at the centre: each group spreads over
+(355.4 - 88.8) / 16 = 16.66 um slots. Every east-west net between the two halves
+passes the macro columns beside the gap, either in the two channels above and
+below the row or on M6, and the number of such nets falls towards the die's
+edges, so the gap puts the innermost columns where fewer nets cross: 1,756 and
+1,705 nets at x 121-129 and 226-234 um, against 2,224 and 2,378 at x 148 and
+208 um with the earlier 44.4 um gap, in a trial on the partition's pre-route
+abstract, whose trial global route overflowed by 4,114 against 7,309 units
+(``runs/top_closure.rst``, section Queue row gap). The price is that a macro no longer stands straight
+above the south-edge operand pins of its lanes (up to about 50 um off for the
+innermost pairs), and that the spacing between macros, 16.66 - 8.36 = 8.3 um, is
+a little less than the 8.6 um that escaping a macro's 208 west-edge pins on M3
+and M5 at half their tracks takes (208 / ((1/0.036 + 1/0.048) x 0.5)), so the
+escape uses more than half the tracks there. The input buffer and issue register
+spread along the spine under the south-edge request ports, the scheduler sits at the
 centre, and the ring node sits at the west end.
 
 Returns are merged per side, partition 0 with 1 and 2 with 3, at the lanes' own

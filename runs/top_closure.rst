@@ -812,3 +812,46 @@ placement does; what lowers it is fewer nets across the centre (the issue
 broadcast and the queue write data, a change of the architecture) or more
 channel height, which the die-area goal of at most 92,200 um2 leaves no room
 for at this outline.
+
+Queue row gap
+-------------
+
+The centre band's overflow sat over the macro columns beside the centre gap,
+where every east-west net between the halves must pass in the two channels or
+on M6. The number of nets across a north-south cut falls towards the die's
+edges, so the gap was widened from 44.4 to 88.8 um (``queue_centre_gap``),
+which moves the innermost columns outwards.
+
+Trial, both arms from one synthesized netlist and one trial abstract of the
+partition written from its scan-stage database by the partition's views script
+(pins and M6 bands as in the handed-off view; timing from an unrouted database,
+with input pin loads over 5 fF set to 2 fF, since the unbuffered loads of up to
+2.96 pF stopped the top's repair at placement, RSZ-0090). Placement at four
+threads, then a trial global route of two rounds with the partition's layer
+adjustments (M2 0.45, M3 0.35, M4 0.1, M5 0.3), and a count of the nets whose
+pins lie either side of a cut every 4.32 um (not committed: the cut count
+and the trial route are measurements, not stages):
+
+.. code-block:: text
+
+                          gap 44.4 um                  gap 88.8 um
+   innermost macro cols   x 141.6-150.0, 205.4-213.8   x 120.8-129.2, 226.2-234.6
+   nets across them       2,224 and 2,378              1,756 and 1,705
+   nets across the centre 3,040                        3,037
+   detail place setup     +41.3 ps                     +41.7 ps
+   trial global route     7,309 (M2 1,415, M4 2,675,   4,114 (M2 1,004, M4 966,
+   overflow               M6 3,139)                    M6 2,122)
+   where                  x 140-160 and 200-220 um     x 160-200 um, y 60-110 um
+                          over the macro columns       (the south channel in the
+                          (y 110-140), and the south   gap, and M6 over the south
+                          channel and M6 over the      partitions beside it)
+                          south partitions at the
+                          centre
+
+The overflow over the macro columns is gone; what is left lies in the gap's
+south half, where the south partitions' pin rows, the request ports' logic and
+the centre's cells meet, while the north channel stays nearly free. The spacing
+between macros falls from 11.1 to 8.3 um, a little under the 8.6 um that the
+plan reckons for escaping a macro's pins at half the tracks; the trial shows
+no overflow at the macros' west edges beyond the innermost west column (about
+150 units at x 120-140, y 110-140 um). The flow takes the 88.8 um gap.

@@ -328,7 +328,11 @@ set spine_height 86.4 ;# puts the north partitions' free M6 tracks on the south 
 set channel_width 10.8
 set macro_halo 1.08
 set queue_row_grid 2.16
-set queue_centre_gap 44.4
+# The queue row's gap at the centre. Every east-west net between the halves passes the macro columns beside the
+# gap in the two channels or on M6, and the number of such nets falls towards the die's edges: at 88.8 um the
+# innermost columns stand at x 121-129 and 226-234 um with 1,756 and 1,705 nets across them, against 2,224 and
+# 2,378 at x 148 and 208 um with a gap of 44.4 um (trial on the partition's pre-route abstract).
+set queue_centre_gap 88.8
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set lane_pin_layer M7
