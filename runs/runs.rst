@@ -470,3 +470,12 @@ run named in the last column is in this folder.
      - n/a
      - 92,127 die
      - ``top_closure.rst``
+   * - top
+     - trial: queue row gap 44.4 against 88.8 um, placed on a trial abstract of the partition (scan-stage database), two-round trial global route at the partition's layer adjustments (the flow takes 88.8)
+     - +41.3 / +41.7 (detail place)
+     - 0.0 / 0.0
+     - n/a
+     - 7,309 / 4,114 (trial capacities)
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``

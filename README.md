@@ -23,10 +23,10 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Partition size | 26,000 cells estimated, 52,000 ceiling | 31,329 cells synthesized | partition sign-off (size PASS) |
 | Top size | 18,000 cells estimated, 36,000 ceiling | 27,541 cells synthesized (37,351 after placement, tree and hold repair) in the recorded run; 28,776 synthesized on the current RTL (DR-29) | top sign-off (size PASS) at 4fb305d; synthesis at 16ccafc |
 | Atomic units | 4 to 8 | 4 (peak 16 atomics a cycle when each pair's atomics alternate between its banks; bench 16.00) | `atomic_units.rst`, bench `+test=workload` |
-| SLVT share | <= 25% of cells | partition 7.1%, top 7.8% (final databases) | `scripts/slvt_share.tcl` |
+| SLVT share | <= 25% of cells | partition 9.8% (signed-off final database), top 2.9% (final database of the unfinished route) | `scripts/slvt_share.tcl`; partition from the scripts at 2eeb1f2, top at 7f35227 |
 | Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 50.2% utilization at the end (cells 4,311 um2) | partition sign-off at 2eeb1f2 |
 | Top outline, channels | channels <= 12 um | die 355.428 x 259.2 um (92,127 um2), channel 10.908 um, spine 86.4 um | floorplan check, final database |
-| Pin sides, chains, macros | as planned | PASS at both levels on the final databases | `scripts/check_floorplan.tcl` |
+| Pin sides, chains, macros | as planned | **FAIL** at both levels on the final databases. Partition: utilization 50.2% against the plan's 48 +- 2% (the rest passes). Top: its 20 core chains hold 420 or 421 flops against the plan's 400 (8,417 core flops on the 20 chains that the port list fixes), and chain 20 ends on a synchroniser's first stage (found once the check followed a first stage's D pin through the logic ahead of it; the stitching now keeps such a flop off a chain's end, not yet measured on a new final top) | `scripts/check_floorplan.tcl`; partition from the scripts at 2eeb1f2, top at 7f35227 |
 | Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC clean (repaired route, converged in 23 passes); top 30,698 after two passes (recorded run); the current top not converged: 3,451 after iteration 12 of its detailed route (stopped there), 292 LVS shorts, 858 DRC markers, all in the spine's centre | partition sign-off at 2eeb1f2, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at 7f35227) |
 | Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.46% (VDD) and 0.52% (VSS); top VSS 2.175% with VDD within 1.8% on the unfinished route (4.69% and 5.18% in the first pass); sum at the partitions at most 0.863% (VSS, partition 2; PASS) on the unfinished route, 2.41% to 3.48% in the first pass | partition sign-off at 2eeb1f2; top on the unfinished route (scripts at 7f35227) and at 4fb305d; `scripts/ir_sum.py` |
 | Power | (estimate) | partition 55.5 mW (bank macros from their typical-only views), top 380.9 mW with the four partitions at 55.45 mW each (369.6 mW in the first pass) in the workload's peak window | partition at 2eeb1f2, top on the unfinished route (scripts at 7f35227) |
@@ -76,7 +76,7 @@ Open (each miss of the recorded runs has a row in `signoff/pending`):
 Own checks (not sign-off items, so not in `signoff/pending`). On the signed-off partition (database from 2eeb1f2): the scan shift simulation passes through all 10 chains of its final netlist (`make scan-check-partition`, zero delay), and the Liberty check passes on its three views (40 arcs a corner, clock-to-output within 3.3 ps of the layout at SS). From the first pass's final databases:
 - Flat timing fails as above. The IR sum at the partitions' pins (`make ir-sum`) passes on the unfinished route: at most 0.863% (top 0.344% plus the partition's 0.519%, VSS) against 2.4%; it failed at 2.41% to 3.48% in the first pass.
 - The scan shift simulation passes through all 61 top chains of the unfinished route's final netlist (`make scan-check-top`, zero delay).
-- The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the floorplan and scan targets and the SLVT share pass at both levels. The floorplan and supply checks also pass on the closure round's placed partition.
+- The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the SLVT share passes at both levels. The floorplan and scan targets fail at both levels on the final databases (partition utilization 50.2% against 48 +- 2%; the top's chains of 420 and 421 flops against 400, and chain 20's end on a synchroniser's first stage), and pass on the placed partition of every landing with its supply check.
 - The Liberty check (`make liberty-check`) passes on the partition's views at all three corners (setup arcs exact, clock-to-output within 4.4 ps of the layout at 10 fF) and fails on the top's: their clock-to-output arcs are 28 to 96 ps short at SS, because the top's outputs drive 9 to 29 fF of their own net without a port buffer, which the model leaves out. The top now buffers its ports.
 
 ## Using the repository
