@@ -266,16 +266,24 @@ one, the figure the top's tree balances to.
 Open misses
 -----------
 
-The top is not signed off. Its last full sign-off run is the first pass's
-(SIGNOFF FAIL), and every miss of it is listed with its figure and cause in the
-repository's pending list: setup in ``func`` and ``bist``, hold, routing
-markers and shorts, LVS shorts, DRC, clock slew, slew and capacitance pins,
-unbuffered ports (since buffered, not yet signed off), IR drop (4.69% on VDD
-against 1.8%; 1.61% with the strengthened grid in a trial) and the partition
-view that run read. Flat timing across both levels and the IR sum at the
-partitions' pins failed in that pass (flat setup -396.2 ps, hold -68.7 ps; sum
-2.41% to 3.48% against 2.4%) and have not run since. The views of this note are
-therefore not yet fit for a chip's sign-off.
+The top is not signed off. Its last recorded sign-off run is the first pass's
+(SIGNOFF FAIL). A later run on a route stopped after iteration 12 of the
+detailed router (scripts at 7f35227, not recorded, since the route is
+unfinished) failed on routing (3,451 router markers, 292 LVS shorts, 858 DRC
+markers, all in the spine's centre), setup (-40.0 ps in ``func``, -52.9 ps in
+``bist``), hold (-15.3 ps in ``func`` and -57.7 ps in shift and ``bist``, at
+FF), 499 slew pins, port skew (55.9 ps against 50), IR drop on VSS (2.175%
+against 1.8%) and chain 20's end on a synchronizer's first stage. Flat timing
+across both levels failed with it (``func`` setup -37.1 ps, hold -15.3 ps at
+FF); the IR sum at the partitions' pins passed (at most 0.863% against 2.4%).
+Each miss has its row, figure and cause in the repository's pending list. The
+flow has changed since that run (the stitching keeps first stages off a chain's
+end, hold is repaired in every mode, the queue row's centre gap is 88.8 um), and
+no new top has yet been routed to the router's end. The floorplan and scan
+targets also fail: the top's 20 core chains hold 420 or 421 flops against the
+400 that the plan aims at, which the port list's 20 core chains cannot meet with
+8,417 core flops. The top's views of this note are therefore not fit for a
+chip's sign-off; the partition's are those of its signed-off run.
 
 Measured figures are in the run table, and the README states whether the design
 is signed off.
