@@ -855,3 +855,48 @@ between macros falls from 11.1 to 8.3 um, a little under the 8.6 um that the
 plan reckons for escaping a macro's pins at half the tracks; the trial shows
 no overflow at the macros' west edges beyond the innermost west column (about
 150 units at x 120-140, y 110-140 um). The flow takes the 88.8 um gap.
+
+Queue row north of the spine's centre
+-------------------------------------
+
+A detailed-route preview of the 88.8 um gap (the trial database above taken
+through the tree and global route at six threads: 4,110 hold buffers, global
+route overflow 23 units at the stage's own capacities, against 277 for the last
+build at 44.4 um on the signed-off partition's views) counted 78,086 router
+violations after iteration 0 and 45,070 after iteration 1 (the last build:
+56,196 and 28,447 at twelve threads on the real views; the arms differ in the
+partition view, the thread count and the hold buffers, so the counts do not
+compare directly). Its report after iteration 1 places them:
+
+.. code-block:: text
+
+   y \ x (um)   0     40     80    120    160    200    240    280   320
+   160-180      2      3      4    172    957     37      4      1     1
+   140-160      2      2     11    238    914    135      5      0     0
+   120-140     15     10      8    144  1,727    217     14     19    14
+   100-120    113    320  2,851  4,569  1,785  3,207    607    102    48
+    80-100    111    432  3,663  4,536  2,582  2,522  1,089    398   126
+     0-20      22     25     28     25      8     18     24     17    17
+   (reported entries; the report keeps at most 10,000 of a type)
+
+Nearly all lie in the south channel (y 86.4 to 116.6 um) and the south
+partitions' pin row beside it: the request, pop and operand ports come up from
+the south edge on M7, and the input buffer, issue registers, return merge and
+their hold buffers sit there with the south partitions' pins, while the north
+channel carries only the north partitions' pins. The row was centred (south
+channel 30.2 um, north 28.2 um). It now stands 8.64 um north of the centre
+(``queue_row_offset``; south channel 38.9 um, north 19.5 um). Same trial as
+above (placement at six threads, two-round trial global route at the
+partition's layer adjustments):
+
+.. code-block:: text
+
+                       row centred (gap 88.8)       row 8.64 um north
+   detail place setup  +41.7 ps                     +41.4 ps
+   trial overflow      4,114 (M2 1,004, M4 966,     1,206 (M2 252, M4 159,
+                       M6 2,122)                    M6 788)
+   where               x 160-200 um, y 60-110 um    x 160-200 um, y 70-90 um (the
+                                                    south partitions' pin row at
+                                                    the centre, M6 over them)
+
+The flow takes the offset.

@@ -112,8 +112,9 @@ foreach {bottom top} [list 0 $spine_bottom $spine_top $die_height] {
 # QUEUE MACROS
 # Queue A and B macros alternate west to east in lane order (A0 B0 A1 B1 ...), one slot each across the spine, so
 # each lane pair is written from its own return bits and read towards its own operand pins below it. All stand
-# upright with pins to the west. The row is centred in the spine on a grid that puts the pins on M4 tracks. The
-# slots leave a gap at the centre cut, where the issue and return buses cross on M2 to M6.
+# upright with pins to the west. The row stands queue_row_offset north of the spine's centre, on a grid that puts
+# the pins on M4 tracks. The slots leave a gap at the centre cut (queue_centre_gap), where the issue and return
+# buses cross on M2 to M6.
 set queues {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $queue_master} continue
@@ -128,7 +129,7 @@ set queue [[ord::get_db] findMaster $queue_master]
 set queue_width [microns [$queue getWidth]]
 set queue_height [microns [$queue getHeight]]
 set slot_width [expr {($die_width - $queue_centre_gap) / 16}]
-set queue_bottom [expr {round(($spine_bottom + ($spine_height - $queue_height) / 2) / $queue_row_grid) * $queue_row_grid}]
+set queue_bottom [expr {round(($spine_bottom + ($spine_height - $queue_height) / 2 + $queue_row_offset) / $queue_row_grid) * $queue_row_grid}]
 set site_width [microns [[[lindex [$block getRows] 0] getSite] getWidth]]
 foreach entry [lsort -integer -index 0 $queues] {
     lassign $entry slot inst

@@ -333,6 +333,11 @@ set queue_row_grid 2.16
 # innermost columns stand at x 121-129 and 226-234 um with 1,756 and 1,705 nets across them, against 2,224 and
 # 2,378 at x 148 and 208 um with a gap of 44.4 um (trial on the partition's pre-route abstract).
 set queue_centre_gap 88.8
+# The queue row stands this far north of the spine's centre (um), so the south channel is 38.9 um high and the north
+# one 19.5 um. The request, pop and operand ports and the south partitions' pins all meet the spine's logic in the
+# south channel, where nearly all of the router's markers lay, while the north channel carried few (trial global
+# route overflow 4,114 -> 1,206 units against the centred row).
+set queue_row_offset 8.64
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set lane_pin_layer M7
