@@ -569,8 +569,13 @@ add inside a fence or over a macro join the nearest fence before each
 legalization.
 
 The 16 queue macros stand upright (R0 or MX, never R90, since ASAP7 is a FinFET
-process with one fixed gate direction) in one row at the height of the spine
-centre. The macros alone make 16 x 8.36 = 134 um by 28 um. They stand in two
+process with one fixed gate direction) in one row 8.64 um north of the spine's
+centre, which leaves a south channel of 38.9 um and a north one of 19.5 um: the
+request, pop and operand ports come up from the south edge and the south
+partitions' pins face the south channel, where the spine's logic gathers, while
+the north channel serves only the north partitions' pins (trial global route
+overflow 1,206 units against 4,114 with the row centred; section Queue row north
+of the spine's centre of ``runs/top_closure.rst``). The macros alone make 16 x 8.36 = 134 um by 28 um. They stand in two
 groups of eight, A and B alternating by lane pair, packed towards the die's west
 and east edges with an 88.8 um gap at the centre: each group spreads over
 (355.4 - 88.8) / 16 = 16.66 um slots. Every east-west net between the two halves
