@@ -60,10 +60,11 @@ Done in the closure round, and measured at the stage named:
 - Partition sign-off run of the repaired route (recorded): **SIGNOFF PASS**, 28 checks passed, layout picture `runs/lds_partition_signoff_layout.png` (`runs/partition_closure.rst`).
 - Top trial against the capped route's partition views (not a figure of record): setup met after placement and the tree; after global route -132.3 ps on the issue broadcast, overflow 276 in the south port rows, and 110,717 router violations after a first iteration of 32.5 minutes on six threads (`runs/top_closure.rst`).
 - Top global route at the partitions' true M6 capacity (DR-26): the region adjustment that stood for the partitions' M6 bands had underflowed on 903 gcell edges to 65,531 tracks each (GRT-0113), so the global router saw M6 over the partitions as free and the detailed router met the bands. The bands now stand as the top's own obstructions during global routing. With them the same database overflows on 1,362 edges; with the south pins kept off the partition grid's M7 strap columns (DR-27), on 292 (trial against the capped route's views, `runs/top_closure.rst`). The abstract's M6 bands now carry DESIGNRULEWIDTH 0.032, without which a detailed router spaces them as wide metal and the free tracks between them are unusable (DR-28), and the south pins keep 1 um from the die's corners, where a detailed-route probe found no path from the first pin (DRT-0255).
-
 - Top placement at the detailed router's capacities (trial, not kept): with the partition's measured layer adjustments before placement and global route, the top overflows by 66,988 units (97,322 with one site of padding a cell), nearly all horizontal in the spine's centre or detouring over the partitions on M6; spreading the cells does not lower the centre cut, which the logic sets (`runs/top_closure.rst`).
 - Centre cut by source: of the 3,150 nets with pins on both sides of the spine's centre line, 1,193 are the issue stage's broadcast and 1,019 came straight from the partitions' return pins, because synthesis folded the return merge's per-side ORs into one gate a bit. With the side merges kept (DR-29) 19 return nets cross, the centre cut falls from 74% to 61% of the free tracks at the global route, and a trial global route at the measured capacities from 25,566 to 8,641 units of overflow.
 - Top repair on the routed database by flavour swaps only (setup in `func` and `bist`, the port registers' clock buffers both ways, hold), since a repair with new cells routes the whole top again (`flow/top/eco.tcl`; run end to end on the first pass's routed top).
+- Top scan stitching and hold: a chain's end is kept off a synchroniser's first stage also where the D pin is reached through logic (chain 20 ended on `u_ring_head.g_status[17].u_sync.meta` behind its reset gate; the floorplan check now finds it too), hold is repaired after the tree in `func`, shift and `bist` with a hold guard on the queue macros' clock pins by mode (25 ps in `func`, 65 in shift and `bist`), and the routed repair's hold swaps run in every mode. A trial that stitched each strip one clock gate at a time cut the hold buffers on scan inputs from 3,109 to 557 but doubled the scan wire (50.5 mm against 23.2) and left half as many router markers again after six iterations, so the top stitches by place (`runs/top_closure.rst`).
+- Top queue row: the gap at the centre widened from 44.4 to 88.8 um, so the innermost macro columns stand where 1,705 to 1,756 nets cross instead of 2,224 to 2,378, and the row moved 8.64 um north of the spine's centre, since the router's markers lay in the south channel where the ports, the south partitions' pins and the spine's logic meet. In a trial on a pre-route abstract of the partition, the trial global route's overflow fell from 7,309 to 4,114 and then 1,206 units (`runs/top_closure.rst`, sections Queue row gap and Queue row north of the spine's centre). Mirroring the east macros (pins away from the gap) had raised it (5,299 against 4,019, not kept).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
 - Top routing: at placement density 0.33 the detailed route falls from 56,196 violations to 3,451 in 13 iterations (2 h 41 min at twelve threads, stopped there by `TOP_DROUTE_END_ITER` to measure the later stages; at 0.45 it stood at 18,477 after eight). Every marker left lies in the spine between x 120 and 240 um: the south channel beside the centre gap (between the south partitions' pin rows and the queue macros) and the macro row next to the gap, where the issue broadcast's trunks (each lane-field bit drives the same pin of a west and an east partition, 183 um apart), the partitions' pin rows and the centre's cells meet, and where the macro row crosses east-west only on M6 and in the gap. Two placement trials did not help: density 0.25 costs 160 ps of setup for 10% less overflow in a trial global route at the detailed router's capacities, and the issue registers held to the north channel raise that overflow from 2,772 to 12,353 units (`runs/top_closure.rst`). Next: the queue macro row at the centre (its crossing band and the pins that face the gap) and the spine's channels.
