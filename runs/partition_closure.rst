@@ -594,3 +594,45 @@ locked through legalisation, then ``global_route -end_incremental`` and
 
 So an incremental route in a new session runs once the nets that the router
 refuses are dropped as well, but it left a local cluster that it did not clear.
+
+Rebuild on a new machine
+------------------------
+
+The build folder did not survive a change of machine, so the partition was
+built again from the committed scripts (``make partition-all``, eight threads,
+the partition's scripts unchanged since the signed-off run but for the scan
+stitching's first-stage search, which gives the same scan connections on the
+same placement). It is not the same database:
+
+.. code-block:: text
+
+                         signed-off run (2eeb1f2)      rebuild (this machine)
+   synthesis             31,329 cells                  31,337 cells
+   global route          setup after repair within     -234.3 ps after repair
+                         a few ps                      (bank 7's atomic_pending
+                                                       into bank 6's write data,
+                                                       pair 3's channel), TNS
+                                                       -8,524.5 ps; 78 overflow
+   first detailed route  0 markers after 21            0 markers after 27
+                         iterations, 5,017 s,          iterations, 4,779 s,
+                         530,546 vias                  546,620 vias, 423,771 um
+   repair                1,088 buffers in 797 nets     1,141 buffers in 836 nets;
+                                                       setup -150.4 -> +0.9 ps
+                                                       (wire-load estimate),
+                                                       12 hold buffers
+   second route          0 after 22 iterations,        iterations 0-11: 32,403
+                         69 min                        15,355 13,615 3,680 2,211
+                                                       1,648 1,348 1,153 1,033
+                                                       954 809 785, about nine
+                                                       minutes an iteration
+
+The netlist differs by eight cells, so the tools on this machine do not
+repeat the signed-off run; every later stage differs with it. After the
+repair, 717 of the second route's 809 markers (iteration 10) lay in one spot,
+x 140-160 um and y 40-60 um, pair 3's channel, where the global route had
+left the atomic path 234 ps short and the repair had resized 109 cells and
+cloned 7. The route was still falling by about a tenth an iteration when the
+session's time ran out, so the rebuilt partition has no final database, no
+views and no sign-off run; the signed-off figures above stay those of the
+database built from the scripts at 2eeb1f2 on the earlier machine, which
+``make`` no longer reproduces. The top could not be built against the rebuild.
