@@ -36,7 +36,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 
 ## Status
 
-Malchin-LDS is **not signed off**: the partition is, the top is not. The partition's full sign-off run (scripts at 2eeb1f2, recorded in `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks passed and no pending row: routing, LVS and DRC clean, setup +1.5 ps and hold +1.5 ps at their worst corners, port skew 40.6 ps against 50, no slew or load miss, IR 0.46% / 0.52% against 0.6%. The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built against the signed-off partition's views at placement density 0.33, was routed in detail to iteration 12 (3,451 markers left, all in the spine's centre), repaired by flavour swaps and taken through sign-off without recording: SIGNOFF FAIL with 19 checks passed, setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF) and -57.7 ps (shift and `bist`, FF), 499 slew pins, port skew 55.9 ps, IR 2.175% on VSS, 292 LVS shorts. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is (on the database of its recorded run, which a rebuild on the present machine does not repeat), the top is not. The partition's full sign-off run (scripts at 2eeb1f2, recorded in `runs/signoff.csv`) gives **SIGNOFF PASS** with 28 checks passed and no pending row: routing, LVS and DRC clean, setup +1.5 ps and hold +1.5 ps at their worst corners, port skew 40.6 ps against 50, no slew or load miss, IR 0.46% / 0.52% against 0.6%. The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built against the signed-off partition's views at placement density 0.33, was routed in detail to iteration 12 (3,451 markers left, all in the spine's centre), repaired by flavour swaps and taken through sign-off without recording: SIGNOFF FAIL with 19 checks passed, setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF) and -57.7 ps (shift and `bist`, FF), 499 slew pins, port skew 55.9 ps, IR 2.175% on VSS, 292 LVS shorts. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
@@ -67,6 +67,7 @@ Done in the closure round, and measured at the stage named:
 - Top queue row: the gap at the centre widened from 44.4 to 88.8 um, so the innermost macro columns stand where 1,705 to 1,756 nets cross instead of 2,224 to 2,378, and the row moved 8.64 um north of the spine's centre, since the router's markers lay in the south channel where the ports, the south partitions' pins and the spine's logic meet. In a trial on a pre-route abstract of the partition, the trial global route's overflow fell from 7,309 to 4,114 and then 1,206 units (`runs/top_closure.rst`, sections Queue row gap and Queue row north of the spine's centre). Mirroring the east macros (pins away from the gap) had raised it (5,299 against 4,019, not kept).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
+- Rebuild: the partition built again from the committed scripts on the present machine is not the signed-off database. Its synthesis gives 31,337 cells against 31,329, its global route leaves bank 7's atomic path into bank 6's write data 234 ps short after repair, and after the repair stage's 1,141 buffers its second detailed route was still at 785 markers after 12 iterations (pair 3's channel, x 140-160 um, y 40-60 um) when this session ended, so it has no final database, views or sign-off run, and the top was not built against it (`runs/partition_closure.rst`, section Rebuild on a new machine). The partition's sign-off figures in this README are those of the database built from the scripts at 2eeb1f2 on the earlier machine, which `make` here does not repeat.
 - Top routing: at placement density 0.33 the detailed route falls from 56,196 violations to 3,451 in 13 iterations (2 h 41 min at twelve threads, stopped there by `TOP_DROUTE_END_ITER` to measure the later stages; at 0.45 it stood at 18,477 after eight). Every marker left lies in the spine between x 120 and 240 um: the south channel beside the centre gap (between the south partitions' pin rows and the queue macros) and the macro row next to the gap, where the issue broadcast's trunks (each lane-field bit drives the same pin of a west and an east partition, 183 um apart), the partitions' pin rows and the centre's cells meet, and where the macro row crosses east-west only on M6 and in the gap. Two placement trials did not help: density 0.25 costs 160 ps of setup for 10% less overflow in a trial global route at the detailed router's capacities, and the issue registers held to the north channel raise that overflow from 2,772 to 12,353 units (`runs/top_closure.rst`). Next: the queue macro row at the centre (its crossing band and the pins that face the gap) and the spine's channels.
 - Top timing and electrical on that unfinished route, after the flavour-swap repair: setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF, a queue macro's write data) and -57.7 ps (shift and `bist`, FF, the queue BIST's read address, which the repair's hold swaps in `func` do not see), 499 slew pins (worst 670.7 ps), port skew 55.9 ps against 50, and chain 20 ends on a synchroniser's first stage (crossings). IR: VSS 2.175% against 1.8%, VDD met. `levels` failed because the partition's recorded sign-off predated the RTL change DR-29; the partition's sign-off was then run again on the current RTL (same database): SIGNOFF PASS, 29 checks, setup +1.5 ps, hold +1.5 ps, IR 0.52%, 55.45 mW, not recorded again in `runs/signoff.csv`.
 - Top repair with new cells: the committed repair stage on the routed database only swaps flavours. An incremental route of new cells in a new session ran on the signed-off partition once one net that the router refused was dropped too, but stopped at 45 violations in one spot (trial, `runs/partition_closure.rst`), so the top's slew, capacitance and hold misses that need cells have no repair after detailed routing yet.
