@@ -828,9 +828,11 @@ partition written from its scan-stage database by the partition's views script
 with input pin loads over 5 fF set to 2 fF, since the unbuffered loads of up to
 2.96 pF stopped the top's repair at placement, RSZ-0090). Placement at four
 threads, then a trial global route of two rounds with the partition's layer
-adjustments (M2 0.45, M3 0.35, M4 0.1, M5 0.3), and a count of the nets whose
-pins lie either side of a cut every 4.32 um (not committed: the cut count
-and the trial route are measurements, not stages):
+adjustments (M2 0.45, M3 0.35, M4 0.1, M5 0.3; ``make top-congestion`` with
+``TOP_CONGESTION_ADJUSTMENTS="M2 0.45 M3 0.35 M4 0.1 M5 0.3 M6 0 M7 0"``), and a
+count of the nets whose pins lie either side of a cut every 4.32 um
+(``scripts/cut_profile.tcl``). The trial abstract and the arms' stages were run
+by hand in scratch checkouts, outside ``make``:
 
 .. code-block:: text
 
