@@ -64,7 +64,7 @@ Done in the closure round, and measured at the stage named:
 - Centre cut by source: of the 3,150 nets with pins on both sides of the spine's centre line, 1,193 are the issue stage's broadcast and 1,019 came straight from the partitions' return pins, because synthesis folded the return merge's per-side ORs into one gate a bit. With the side merges kept (DR-29) 19 return nets cross, the centre cut falls from 74% to 61% of the free tracks at the global route, and a trial global route at the measured capacities from 25,566 to 8,641 units of overflow.
 - Top repair on the routed database by flavour swaps only (setup in `func` and `bist`, the port registers' clock buffers both ways, hold), since a repair with new cells routes the whole top again (`flow/top/eco.tcl`; run end to end on the first pass's routed top).
 - Top scan stitching and hold: a chain's end is kept off a synchroniser's first stage also where the D pin is reached through logic (chain 20 ended on `u_ring_head.g_status[17].u_sync.meta` behind its reset gate; the floorplan check now finds it too), hold is repaired after the tree in `func`, shift and `bist` with a hold guard on the queue macros' clock pins by mode (25 ps in `func`, 65 in shift and `bist`), and the routed repair's hold swaps run in every mode. A trial that stitched each strip one clock gate at a time cut the hold buffers on scan inputs from 3,109 to 557 but doubled the scan wire (50.5 mm against 23.2) and left half as many router markers again after six iterations, so the top stitches by place (`runs/top_closure.rst`).
-- Top queue row: the gap at the centre widened from 44.4 to 88.8 um, so the innermost macro columns stand where 1,705 to 1,756 nets cross instead of 2,224 to 2,378, and the row moved 8.64 um north of the spine's centre, since the router's markers lay in the south channel where the ports, the south partitions' pins and the spine's logic meet. In a trial on a pre-route abstract of the partition, the trial global route's overflow fell from 7,309 to 4,114 and then 1,206 units (`runs/top_closure.rst`, sections Queue row gap and Queue row north of the spine's centre). Mirroring the east macros (pins away from the gap) had raised it (5,299 against 4,019, not kept).
+- Top queue row: the gap at the centre widened from 44.4 to 88.8 um, so the innermost macro columns stand where 1,705 to 1,756 nets cross instead of 2,224 to 2,378, and the row moved 8.64 um north of the spine's centre, since the router's markers lay in the south channel where the ports, the south partitions' pins and the spine's logic meet. In a trial on a pre-route abstract of the partition, the trial global route's overflow fell from 7,309 to 4,114 and then 1,206 units, and, taken through the tree, global route and the detailed router's first iteration at six threads, the northern row left 1,823 hold buffers against 4,110, 6 units of global-route overflow against 23 and 51,258 router violations after iteration 0 against 78,086 (`runs/top_closure.rst`, sections Queue row gap and Queue row north of the spine's centre). Mirroring the east macros (pins away from the gap) had raised it (5,299 against 4,019, not kept).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
 - Rebuild: the partition built again from the committed scripts on the present machine is not the signed-off database. Its synthesis gives 31,337 cells against 31,329, its global route leaves bank 7's atomic path into bank 6's write data 234 ps short after repair, and after the repair stage's 1,141 buffers its second detailed route was still at 785 markers after 12 iterations (pair 3's channel, x 140-160 um, y 40-60 um) when this session ended, so it has no final database, views or sign-off run, and the top was not built against it (`runs/partition_closure.rst`, section Rebuild on a new machine). The partition's sign-off figures in this README are those of the database built from the scripts at 2eeb1f2 on the earlier machine, which `make` here does not repeat.
