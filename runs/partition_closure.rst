@@ -620,19 +620,21 @@ same placement). It is not the same database:
                                                        setup -150.4 -> +0.9 ps
                                                        (wire-load estimate),
                                                        12 hold buffers
-   second route          0 after 22 iterations,        iterations 0-11: 32,403
+   second route          0 after 22 iterations,        iterations 0-16: 32,403
                          69 min                        15,355 13,615 3,680 2,211
                                                        1,648 1,348 1,153 1,033
-                                                       954 809 785, about nine
-                                                       minutes an iteration
+                                                       954 809 785 593 538 337
+                                                       267 245, about eight
+                                                       minutes an iteration;
+                                                       stopped there
 
 The netlist differs by eight cells, so the tools on this machine do not
 repeat the signed-off run; every later stage differs with it. After the
 repair, 717 of the second route's 809 markers (iteration 10) lay in one spot,
 x 140-160 um and y 40-60 um, pair 3's channel, where the global route had
 left the atomic path 234 ps short and the repair had resized 109 cells and
-cloned 7. The route was still falling by about a tenth an iteration when the
-session's time ran out, so the rebuilt partition has no final database, no
+cloned 7. The route was still falling (by a tenth to a third an iteration) when it was
+stopped for lack of time, so the rebuilt partition has no final database, no
 views and no sign-off run; the signed-off figures above stay those of the
 database built from the scripts at 2eeb1f2 on the earlier machine, which
 ``make`` no longer reproduces. The top could not be built against the rebuild.

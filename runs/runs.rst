@@ -480,11 +480,11 @@ run named in the last column is in this folder.
      - 92,127 die
      - ``top_closure.rst``
    * - top
-     - trial on the same abstract: queue row 8.64 um north of the spine's centre (the flow takes it), through the tree, global route and the detailed router's first iteration at six threads; the centred row's arm in brackets
+     - trial on the same abstract: queue row 8.64 um north of the spine's centre (the flow takes it), through the tree, global route and the detailed router's first two iterations at six threads; the centred row's arm in brackets
      - +41.4 (detail place)
      - 0.0 (detail place)
      - 1,823 hold buffers after the tree (4,110)
      - 1,206 trial capacities (4,114); 6 at global route (23)
-     - 51,258 after iteration 0 (78,086)
+     - 51,258 after iteration 0 (78,086), 21,513 after iteration 1 (45,070)
      - 92,127 die
      - ``top_closure.rst``

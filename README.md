@@ -64,10 +64,10 @@ Done in the closure round, and measured at the stage named:
 - Centre cut by source: of the 3,150 nets with pins on both sides of the spine's centre line, 1,193 are the issue stage's broadcast and 1,019 came straight from the partitions' return pins, because synthesis folded the return merge's per-side ORs into one gate a bit. With the side merges kept (DR-29) 19 return nets cross, the centre cut falls from 74% to 61% of the free tracks at the global route, and a trial global route at the measured capacities from 25,566 to 8,641 units of overflow.
 - Top repair on the routed database by flavour swaps only (setup in `func` and `bist`, the port registers' clock buffers both ways, hold), since a repair with new cells routes the whole top again (`flow/top/eco.tcl`; run end to end on the first pass's routed top).
 - Top scan stitching and hold: a chain's end is kept off a synchroniser's first stage also where the D pin is reached through logic (chain 20 ended on `u_ring_head.g_status[17].u_sync.meta` behind its reset gate; the floorplan check now finds it too), hold is repaired after the tree in `func`, shift and `bist` with a hold guard on the queue macros' clock pins by mode (25 ps in `func`, 65 in shift and `bist`), and the routed repair's hold swaps run in every mode. A trial that stitched each strip one clock gate at a time cut the hold buffers on scan inputs from 3,109 to 557 but doubled the scan wire (50.5 mm against 23.2) and left half as many router markers again after six iterations, so the top stitches by place (`runs/top_closure.rst`).
-- Top queue row: the gap at the centre widened from 44.4 to 88.8 um, so the innermost macro columns stand where 1,705 to 1,756 nets cross instead of 2,224 to 2,378, and the row moved 8.64 um north of the spine's centre, since the router's markers lay in the south channel where the ports, the south partitions' pins and the spine's logic meet. In a trial on a pre-route abstract of the partition, the trial global route's overflow fell from 7,309 to 4,114 and then 1,206 units, and, taken through the tree, global route and the detailed router's first iteration at six threads, the northern row left 1,823 hold buffers against 4,110, 6 units of global-route overflow against 23 and 51,258 router violations after iteration 0 against 78,086 (`runs/top_closure.rst`, sections Queue row gap and Queue row north of the spine's centre). Mirroring the east macros (pins away from the gap) had raised it (5,299 against 4,019, not kept).
+- Top queue row: the gap at the centre widened from 44.4 to 88.8 um, so the innermost macro columns stand where 1,705 to 1,756 nets cross instead of 2,224 to 2,378, and the row moved 8.64 um north of the spine's centre, since the router's markers lay in the south channel where the ports, the south partitions' pins and the spine's logic meet. In a trial on a pre-route abstract of the partition, the trial global route's overflow fell from 7,309 to 4,114 and then 1,206 units, and, taken through the tree, global route and the detailed router's first iteration at six threads, the northern row left 1,823 hold buffers against 4,110, 6 units of global-route overflow against 23 and 51,258 and 21,513 router violations after iterations 0 and 1 against 78,086 and 45,070 (trial abstract; not yet routed on the partition's real views) (`runs/top_closure.rst`, sections Queue row gap and Queue row north of the spine's centre). Mirroring the east macros (pins away from the gap) had raised it (5,299 against 4,019, not kept).
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Rebuild: the partition built again from the committed scripts on the present machine is not the signed-off database. Its synthesis gives 31,337 cells against 31,329, its global route leaves bank 7's atomic path into bank 6's write data 234 ps short after repair, and after the repair stage's 1,141 buffers its second detailed route was still at 785 markers after 12 iterations (pair 3's channel, x 140-160 um, y 40-60 um) when this session ended, so it has no final database, views or sign-off run, and the top was not built against it (`runs/partition_closure.rst`, section Rebuild on a new machine). The partition's sign-off figures in this README are those of the database built from the scripts at 2eeb1f2 on the earlier machine, which `make` here does not repeat.
+- Rebuild: the partition built again from the committed scripts on the present machine is not the signed-off database. Its synthesis gives 31,337 cells against 31,329, its global route leaves bank 7's atomic path into bank 6's write data 234 ps short after repair, and after the repair stage's 1,141 buffers its second detailed route was still at 245 markers after 17 iterations (pair 3's channel, x 140-160 um, y 40-60 um) when it was stopped for lack of time, so it has no final database, views or sign-off run, and the top was not built against it (`runs/partition_closure.rst`, section Rebuild on a new machine). The partition's sign-off figures in this README are those of the database built from the scripts at 2eeb1f2 on the earlier machine, which `make` here does not repeat.
 - Top routing: at placement density 0.33 the detailed route falls from 56,196 violations to 3,451 in 13 iterations (2 h 41 min at twelve threads, stopped there by `TOP_DROUTE_END_ITER` to measure the later stages; at 0.45 it stood at 18,477 after eight). Every marker left lies in the spine between x 120 and 240 um: the south channel beside the centre gap (between the south partitions' pin rows and the queue macros) and the macro row next to the gap, where the issue broadcast's trunks (each lane-field bit drives the same pin of a west and an east partition, 183 um apart), the partitions' pin rows and the centre's cells meet, and where the macro row crosses east-west only on M6 and in the gap. Two placement trials did not help: density 0.25 costs 160 ps of setup for 10% less overflow in a trial global route at the detailed router's capacities, and the issue registers held to the north channel raise that overflow from 2,772 to 12,353 units (`runs/top_closure.rst`). Next: the queue macro row at the centre (its crossing band and the pins that face the gap) and the spine's channels.
 - Top timing and electrical on that unfinished route, after the flavour-swap repair: setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF, a queue macro's write data) and -57.7 ps (shift and `bist`, FF, the queue BIST's read address, which the repair's hold swaps in `func` do not see), 499 slew pins (worst 670.7 ps), port skew 55.9 ps against 50, and chain 20 ends on a synchroniser's first stage (crossings). IR: VSS 2.175% against 1.8%, VDD met. `levels` failed because the partition's recorded sign-off predated the RTL change DR-29; the partition's sign-off was then run again on the current RTL (same database): SIGNOFF PASS, 29 checks, setup +1.5 ps, hold +1.5 ps, IR 0.52%, 55.45 mW, not recorded again in `runs/signoff.csv`.
 - Top repair with new cells: the committed repair stage on the routed database only swaps flavours. An incremental route of new cells in a new session ran on the signed-off partition once one net that the router refused was dropped too, but stopped at 45 violations in one spot (trial, `runs/partition_closure.rst`), so the top's slew, capacitance and hold misses that need cells have no repair after detailed routing yet.
