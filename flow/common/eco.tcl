@@ -54,7 +54,58 @@ proc legalize_changed {snapshot} {
     return $changed
 }
 
-proc eco_route {snapshot drc_report routed} {
+# Guides of every signal net, by net name, as the database holds them
+proc eco_save_guides {} {
+    set guides {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set boxes {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend boxes [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        if {[llength $boxes]} { dict set guides [$net getName] $boxes }
+    }
+    return $guides
+}
+
+# Gives each net that is as it was at the snapshot (the same pins, none of their cells moved or resized) its saved
+# guides back in place of the global router's new ones. Returns the number of nets restored.
+proc eco_restore_guides {snapshot guides} {
+    lassign $snapshot cells nets
+    set restored 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        if {![dict exists $guides $name] || ![dict exists $nets $name]} continue
+        set iterms [$net getITerms]
+        if {[lsort [lmap iterm $iterms { $iterm getName }]] ne [dict get $nets $name]} continue
+        set same 1
+        foreach iterm $iterms {
+            set inst [$iterm getInst]
+            if {![dict exists $cells [$inst getName]] || [dict get $cells [$inst getName]] ne \
+                    [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+                set same 0
+                break
+            }
+        }
+        if {!$same} continue
+        $net clearGuides
+        foreach guide [dict get $guides $name] {
+            lassign $guide layer via x0 y0 x1 y1 congested jumper term
+            set new [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+            $new setIsJumper $jumper
+            $new setIsConnectedToTerm $term
+        }
+        incr restored
+    }
+    return $restored
+}
+
+# With saved guides (eco_save_guides), the nets that the repair left alone take them back, so the second detailed
+# route follows the first one's guides on them and only the changed nets take new ones.
+proc eco_route {snapshot drc_report routed {guides {}}} {
     set block [ord::get_db_block]
 
     # LEGALIZE NEW AND RESIZED CELLS
@@ -62,6 +113,9 @@ proc eco_route {snapshot drc_report routed} {
 
     # GUIDES FOR THE CHANGED NETS, THEN NO WIRES AT ALL
     global_route -end_incremental -allow_congestion
+    if {[dict size $guides]} {
+        puts "eco: [eco_restore_guides $snapshot $guides] unchanged nets take the first route's guides back"
+    }
     set count 0
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue

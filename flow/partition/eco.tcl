@@ -36,12 +36,16 @@ puts [format "eco after the flavour swap: setup %.1f ps, hold %.1f ps, %d slew a
 set rerouted 0
 if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
     set snapshot [eco_snapshot]
+    # The first global route's guides, which the first detailed route followed (it saves no guide updates of its own)
+    set guides [eco_save_guides]
     # The resizer takes a net's parasitics from the extraction while the net stays as routed, and builds the new
-    # buffer trees of the nets it changes along their global routes. In a new session the global router holds no
-    # routes, and without a parasitics source the resizer judged every net by the wire-load model (912 slew misses
-    # where the extraction had 180, and 1,141 buffers). So the database is routed globally again first; the second
-    # detailed route below starts from these guides anyway. Its wires go first, since the global router takes a net
-    # that has wires as routed and then returns trees that miss most of its pins.
+    # buffer trees of the nets it changes along their global routes. The global router does take the saved guides
+    # back as its routes when the database is read, but the resizer could not build a tree from them (RSZ-0074 on a
+    # net of 13 pins, "found route to 1 pins"), and without a parasitics source it judged every net by the wire-load
+    # model (912 slew misses where the extraction had 180, and 1,141 buffers). So the database is routed globally
+    # again first. Its wires go first, since the global router takes a net that has wires as routed and then returns
+    # trees that miss most of its pins. The second detailed route below gets the first route's guides back on every
+    # net that the repair leaves alone (eco_route).
     set count 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -58,7 +62,7 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_vt_swap -skip_crit_vt_swap
     repair_hold
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_repaired.txt
-    eco_route $snapshot $out/eco_drc.rpt $build_dir/5_3_eco.odb
+    eco_route $snapshot $out/eco_drc.rpt $build_dir/5_3_eco.odb $guides
     set rerouted $count
 } else {
     write_db $build_dir/5_3_eco.odb

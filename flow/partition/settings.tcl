@@ -90,7 +90,8 @@ set route_setup_margin 80
 # At these capacities the crossbar band keeps a few overflowed edges, and each round of rip-up takes 25 to 40 s
 set route_congestion_iterations 30
 set repair_congestion_iterations 8
-set eco_setup_margin 10
+# Setup margin of the routed repair (ps), for the detours of the nets that it changes
+set eco_setup_margin 20
 # The routed repair leaves room for the second route's detours (in percent of the limits). While the resizer judged
 # the routed nets by the wire-load model, 40% was needed and gave 1,088 to 1,141 new cells; at 40% on the extracted
 # parasitics it still found 900 misses where the limits counted 196. It now reads the extraction, so the margin only

@@ -95,8 +95,13 @@ estimate_parasitics -placement
 read_constraints func
 
 # QUEUE MACRO CLOCKS
-# Each macro gets a buffer fed from the net above the nearest leaf buffer of its own clock, so it is clocked like
-# the registers of that leaf.
+# Each macro gets a buffer beside its clock pins, first fed from the net above the nearest leaf buffer of its own
+# clock. A macro at the row's ends then came out after every register (607 ps against a register mean of 502 ps and
+# at most 574 ps on the trial with buffers 60 um apart), and the return merge's write data into it, launched near the
+# spine's centre, took hold cells by the bit. So each macro buffer's measured delay is then added to the arrival at
+# every tree pin of the macro's own branch within clock_tap_reach of it (the inputs and outputs of the tree's
+# buffers), and the buffer moves to the net of the pin whose sum comes nearest to the registers' mean arrival at the
+# slow corner.
 proc clock_root {net} {
     while {[set source [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
         set net [[[$source getInst] findITerm A] getNet]
@@ -104,9 +109,53 @@ proc clock_root {net} {
     return $net
 }
 
+# Slow-corner arrival (ps) of the given clock at a pin, or "" where the clock does not reach it
+proc clock_pin_arrival {pin clock} {
+    set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+    if {![dict exists $arrivals $clock slow]} { return "" }
+    return [expr {[dict get $arrivals $clock slow] * 1e12}]
+}
+
+# The tree pin of the buffer's own clock branch within reach (dbu) of it whose arrival at the slow corner comes nearest
+# to the given one (ps): the inputs and outputs of the tree's buffers, never behind another clock gate, which would
+# gate the buffer's sinks too. Returns the pin and its arrival, or an empty pin.
+proc best_tap {buffer clock arrival reach} {
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set root [[clock_root [[$buffer findITerm A] getNet]] getName]
+    set best_pin ""
+    set best_arrival 0
+    foreach inst $::tree_buffers {
+        if {$inst eq $buffer || [dict get $::buffer_roots [$inst getName]] ne $root} continue
+        lassign [$inst getLocation] tree_x tree_y
+        if {abs($tree_x - $buffer_x) + abs($tree_y - $buffer_y) > $reach} continue
+        # Never a buffer that the given one feeds, which would close a loop
+        set below 0
+        set net [[$inst findITerm A] getNet]
+        while {[set source [$net getFirstOutput]] ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+            if {[$source getInst] eq $buffer} { set below 1; break }
+            set net [[[$source getInst] findITerm A] getNet]
+        }
+        if {$below} continue
+        foreach pin {A Y} {
+            if {$pin eq "Y" && [[$inst getFirstOutput] getNet] eq [[$buffer findITerm A] getNet]} continue
+            set at [clock_pin_arrival [$inst getName]/$pin $clock]
+            if {$at eq ""} continue
+            if {$best_pin eq "" || abs($at - $arrival) < abs($best_arrival - $arrival)} {
+                set best_pin [$inst findITerm $pin]
+                set best_arrival $at
+            }
+        }
+    }
+    return [list $best_pin $best_arrival]
+}
+
 set leaves {}
+set tree_buffers {}
+set buffer_roots {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $clock_buffers} continue
+    lappend tree_buffers $inst
+    dict set buffer_roots [$inst getName] [[clock_root [[$inst findITerm A] getNet]] getName]
     foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK" && [[$iterm getInst] isCore]} {
             dict lappend leaves [[clock_root [[$inst findITerm A] getNet]] getName] $inst
@@ -116,6 +165,7 @@ foreach inst [$block getInsts] {
 }
 
 set buffer_master [[ord::get_db] findMaster $queue_clock_buffer]
+set queue_buffers {}
 set index 0
 dict for {key iterms} $queue_clocks {
     lassign $key macro net_name
@@ -141,7 +191,46 @@ dict for {key iterms} $queue_clocks {
     }
     $buffer setLocation [expr {round($x) - 2 * $dbu}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
+    lappend queue_buffers $buffer [lindex $iterms 0]
     incr index
+}
+detailed_placement
+estimate_parasitics -placement
+# The arrivals below are read from the timing graph, which a slack query brings up to date.
+sta::worst_slack_cmd max
+
+set reach [expr {round($clock_tap_reach * $dbu)}]
+set means {}
+# A second pass measures each moved buffer again from its new net, whose wire to the buffer may be longer.
+for {set pass 1} {$pass <= 2} {incr pass} {
+    foreach {buffer macro_iterm} $queue_buffers {
+        set macro_pin [$macro_iterm getName]
+        set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [[get_pins $macro_pin] vertices] 0] rise]] 0]
+        if {$clock eq ""} { error "queue macro clock pin $macro_pin has no clock" }
+        if {![dict exists $means $clock]} {
+            lassign [::clock_arrival::measure $clock] name pins clock_means
+            dict set means $clock [expr {[dict get $clock_means slow] * 1e12}]
+        }
+        set target [dict get $means $clock]
+        set before [clock_pin_arrival $macro_pin $clock]
+        set delay [expr {$before - [clock_pin_arrival [$buffer getName]/A $clock]}]
+        lassign [best_tap $buffer $clock [expr {$target - $delay}] $reach] best_pin best_arrival
+        if {$best_pin eq "" || abs($best_arrival + $delay - $target) >= abs($before - $target)} {
+            puts [format "queue clock, pass %d: %s at %.1f ps (registers %.1f ps) stays" $pass $macro_pin $before $target]
+            continue
+        }
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [$best_pin getNet]
+        puts [format "queue clock, pass %d: %s at %.1f ps (registers %.1f ps, buffer %.1f ps) moves to the net of %s (%.1f ps)" \
+            $pass $macro_pin $before $target $delay [$best_pin getName] $best_arrival]
+    }
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+}
+foreach {buffer macro_iterm} $queue_buffers {
+    set macro_pin [$macro_iterm getName]
+    set clock [lindex [dict keys [::clock_arrival::at_vertex [lindex [[get_pins $macro_pin] vertices] 0] rise]] 0]
+    puts [format "queue clock: %s now at %.1f ps" $macro_pin [clock_pin_arrival $macro_pin $clock]]
 }
 
 # DISTANT SINKS

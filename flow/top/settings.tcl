@@ -395,6 +395,7 @@ set clock_buffer_distance 60 ;# um
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_reach 40.0 ;# um from a leaf buffer beyond which a sink gets its own buffer
 set queue_clock_buffer BUFx12_ASAP7_75t_L
+set clock_tap_reach 60.0 ;# um from a queue macro's clock buffer to the tree pins that may feed it
 set partition_clock_buffer BUFx12_ASAP7_75t_L
 set partition_insertion {core_clk {slow 265.5 fast 149.5} ring_clk {slow 143.4 fast 74.8}} ;# until the report below exists
 # The routed partition's arrivals replace the clock tree stage's, which ran about 40 ps apart from routed figures.
