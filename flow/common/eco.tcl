@@ -255,3 +255,131 @@ proc vt_swap_hold {hold_margin setup_floor {max_rounds 10}} {
     }
     return $moved
 }
+
+# Largest offset (ps) of a port register's clock from its clock's mean register arrival, over the corners loaded
+proc port_clock_offset {} {
+    set port_registers [port_registers]
+    set worst 0.0
+    lassign [::clock_arrival::measure core_clk] name pins means
+    dict for {pin corners} $pins {
+        if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+        dict for {corner time} $corners {
+            set worst [expr {max($worst, abs($time - [dict get $means $corner]) * 1e12)}]
+        }
+    }
+    return $worst
+}
+
+# Setup by the capture clock, keeping every footprint: for each register endpoint that misses setup_margin (ps), the
+# leaf buffer that clocks it, and then the buffer above that leaf, move to the next slower flavour, so the endpoint is
+# clocked later. A move stays only if it raises the total negative slack and lowers neither the worst setup slack nor
+# hold below hold_floor (ps, or below what it was if that is lower), and keeps every port register within port_limit
+# (ps, or within what it was) of the mean. Returns the number of buffers moved.
+proc vt_swap_capture {setup_margin hold_floor port_limit {max_rounds 5}} {
+    set db [ord::get_db]
+    set moved 0
+    set tried {}
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        set candidates {}
+        foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                -slack_max $setup_margin -sort_by_slack] {
+            set pin [$end pin]
+            if {[$pin is_top_level_port]} continue
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+            set net [[$inst findITerm CLK] getNet]
+            for {set level 0} {$level < 2 && $net ne "NULL"} {incr level} {
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+                set buffer [$driver getInst]
+                if {![dict exists $tried [$buffer getName]] && [$buffer getName] ni $candidates} {
+                    lappend candidates [$buffer getName]
+                }
+                set net [[$buffer findITerm A] getNet]
+            }
+        }
+        set round_moves 0
+        foreach name $candidates {
+            dict set tried $name 1
+            set inst [[ord::get_db_block] findInst $name]
+            set old [$inst getMaster]
+            set slower [slower_flavor [$old getName]]
+            if {$slower eq "" || [set new [$db findMaster $slower]] eq "NULL" || [$new getWidth] != [$old getWidth]} continue
+            set setup_before [sta::worst_slack_cmd max]
+            set tns_before [sta::total_negative_slack_cmd max]
+            set hold_before [sta::worst_slack_cmd min]
+            set port_before [port_clock_offset]
+            $inst swapMaster $new
+            set setup_after [sta::worst_slack_cmd max]
+            set tns_after [sta::total_negative_slack_cmd max]
+            set hold_after [sta::worst_slack_cmd min]
+            set port_after [port_clock_offset]
+            if {$tns_after <= $tns_before || $setup_after < $setup_before
+                    || $hold_after < min($hold_floor * 1e-12, $hold_before) || $port_after > max($port_limit, $port_before)} {
+                $inst swapMaster $old
+                continue
+            }
+            incr round_moves
+            puts [format "vt swap capture: %s %s to %s (setup %.1f ps, TNS %.1f ps, hold %.1f ps, port clocks %.1f ps)" \
+                $name [$old getName] $slower [expr {$setup_after * 1e12}] [expr {$tns_after * 1e12}] \
+                [expr {$hold_after * 1e12}] $port_after]
+        }
+        incr moved $round_moves
+        if {$round_moves == 0} break
+    }
+    return $moved
+}
+
+# Pins over their slew limit, with their slack (ps), from the timer's report
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(\S+)\s+[-\d.]+\s+[-\d.]+\s+(-[\d.]+) \(VIOLATED\)} $line -> pin slack]} { dict set pins $pin $slack }
+    }
+    return $pins
+}
+
+# Slew by the driver's flavour, keeping every footprint: the driver of each pin over its slew limit moves to the next
+# faster flavour. A move stays only if it lowers that pin's slew without adding a slew violation, and keeps setup and
+# hold above their floors (ps, or above what they were if that is lower). Returns the number of drivers moved.
+proc vt_swap_slew {setup_floor hold_floor {max_rounds 3}} {
+    set db [ord::get_db]
+    set moved 0
+    for {set round 1} {$round <= $max_rounds} {incr round} {
+        set violators [slew_violators]
+        if {![dict size $violators]} break
+        set round_moves 0
+        foreach pin [dict keys $violators] {
+            set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set old [$inst getMaster]
+            set faster [faster_flavor [$old getName]]
+            if {$faster eq "" || [set new [$db findMaster $faster]] eq "NULL" || [$new getWidth] != [$old getWidth]} continue
+            set before [slew_violators]
+            set setup_before [sta::worst_slack_cmd max]
+            set hold_before [sta::worst_slack_cmd min]
+            $inst swapMaster $new
+            set after [slew_violators]
+            set setup_after [sta::worst_slack_cmd max]
+            set hold_after [sta::worst_slack_cmd min]
+            set better [expr {![dict exists $after $pin] || [dict get $after $pin] > [dict get $before $pin]}]
+            if {!$better || [dict size $after] > [dict size $before]
+                    || $setup_after < min($setup_floor * 1e-12, $setup_before)
+                    || $hold_after < min($hold_floor * 1e-12, $hold_before)} {
+                $inst swapMaster $old
+                continue
+            }
+            incr round_moves
+            puts [format "vt swap slew: %s %s to %s for %s (%d slew violations)" [$inst getName] [$old getName] $faster \
+                $pin [dict size $after]]
+        }
+        incr moved $round_moves
+        if {$round_moves == 0} break
+    }
+    return $moved
+}

@@ -20,14 +20,21 @@ report_worst_slack -min
 # Every move keeps the cell's footprint, so no wire changes and the route stands. Setup first, to tune_setup_margin;
 # then the port registers' clocks, which sign-off holds within 50 ps of the mean at every corner and which the new
 # route moves; then hold, by slower flavours on the failing paths' launching registers, data cells and nearest clock
-# buffers, as long as setup keeps tune_hold_setup_floor.
+# buffers, as long as setup keeps tune_hold_setup_floor; last, the drivers of nets over the slew limit.
 set swapped [vt_swap_setup $tune_setup_margin]
 puts "tune: $swapped cells moved to a faster flavour"
+# What the data path's flavours can't mend (the reset input's buffer tree into the self-test's state register, all
+# SLVT already) is taken by a later capture clock: slower leaf buffers.
+set delayed [vt_swap_capture $tune_setup_margin $tune_hold_margin $eco_port_clock_limit]
+puts "tune: $delayed clock buffers moved to a slower flavour"
 for {set round 1} {$round <= 3} {incr round} {
     if {[balance_port_clocks $eco_port_clock_limit] == 0} break
 }
 set slowed [vt_swap_hold $tune_hold_margin $tune_hold_setup_floor]
 puts "tune: $slowed cells moved to a slower flavour"
+# Slew misses left by the route take a faster flavour of their driver.
+set strengthened [vt_swap_slew $tune_hold_setup_floor $tune_hold_margin]
+puts "tune: $strengthened drivers moved to a faster flavour for slew"
 
 report_corner_slack $out/tune_slack_after.txt
 report_clock_arrivals $out/tune_clock.txt
