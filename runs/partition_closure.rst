@@ -758,3 +758,74 @@ the netlists may well be the same; the 31,337 in the table above is the
 synthesis report's count, which the earlier run's record did not give. Where
 the two builds part is therefore not known. Layout picture of this database:
 ``runs/lds_partition_rebuild_layout.png``.
+
+The repair with the first route's guides
+----------------------------------------
+
+The repaired route above lost 180 ps between the repair's estimate and the
+extraction of the second route. That route followed new guides on every net:
+the stage had destroyed the wires and routed the whole database globally again
+before the repair, so the nets that the repair never touched were routed anew as
+well. The database keeps the first global route's guides (the detailed route
+saves no updates of its own; 437,163 guides on 35,677 nets), so the stage now
+saves them, repairs as before, and after the incremental global route of the
+changed nets gives every net that is as it was (the same pins, none of its cells
+moved or resized) its saved guides back (``eco_save_guides`` and
+``eco_restore_guides`` in ``flow/common/eco.tcl``). Starting the incremental
+router on the guides that it reads back from the database, without the new
+global route, stopped the resizer with RSZ-0074 (``found route to 1 pins,
+expected 13``) on its first buffered net, so the new global route stays, for the
+repair's sake only. The setup margin of the routed repair went from 10 to 20 ps.
+
+Run on the new global route's first detailed route (the ``5_2_route`` of the
+section above, scripts at 2dc20e9, eight threads on cores 0-7, the tree trial of
+the top sharing the machine):
+
+.. code-block:: text
+
+   before repair          setup -70.8 ps (extracted), after 224 flavour swaps -61.3 ps;
+                          hold +4.9 ps; 166 slew misses
+   repair                 94 buffers in 76 nets and 5 resized (slew); 7 resized,
+                          1 buffer, 2 clones, 2 pin swaps (setup, estimate +0.8 ps,
+                          u_bank_bist.active_q left inside the margin); 15 hold
+                          buffers: 123 new or resized cells; 2 slew misses left
+                          (_34984_/A, _37794_/A2)
+   guides                 35,552 of 35,677 nets take the first route's guides back
+   second detailed route  20,517 6,276 5,399 225 29 18 18 11 11 11 11 11 11 7 7 7 5 5 5
+                          5 5 4 3 3 3 3 3 2 2 1 1 0: 0 markers after 32 iterations
+                          (1 h 9 min; stage 92 min with extraction and global route)
+   extracted (tune)       setup -16.0 ps, hold +5.5 ps, 2 slew misses; one flavour
+                          swap, -9.9 ps
+
+The route now loses 17 ps against the repair's estimate, not 180. The sign-off
+run of this database (``signoff run signoff/lds_partition.toml -j 7 --record``,
+31 min, cores 7-14, the top's build on the others):
+
+.. code-block:: text
+
+   SIGNOFF OPEN lds_partition (not signed off): 26 passed; open: slack, electrical
+
+   setup   func and bist SS -9.5 ps (5 of 5,971 endpoints, TNS -34.5 ps:
+           core_rst_n through the reset's buffers into u_bank_bist.active_q),
+           TT +51.2, FF +82.8; shift SS +4,590.5
+   hold    SS +19.9, TT +11.3, FF +5.5 ps
+   slew    2 pins over 320 ps in every mode: _34984_/A 374.5 ps SS, 325.3 ps TT;
+           _37794_/A2 337.9 ps SS, 321.1 ps TT
+   clocks  port skew 27.7 ps, clock skew 54.5 ps, insertion 283.3 ps SS
+   routing 0 markers; LVS, DRC and equivalence pass
+   ir      0.519% (at most 0.6%)
+   power   54.96 mW at TT in the workload window (macros 30.0 mW, an estimate)
+   size    cell area 4,198.2 um2, wire 398,429 um, die 14,883 um2
+
+The two slew pins are long nets: ``net8942`` runs from ``wire8954`` (a BUFx2
+that the repair added) at (149, 28) um to its one load at (53, 14) um, and
+``net2555`` from ``place2555`` (BUFx6f) at (57, 18) um to loads at (137, 32) and
+(136, 60) um. The repair left both over the limit in its own estimate. The
+first one's buffer was placed over a macro by the resizer and joined the nearest
+fence (``fences: ... 1 over a macro joined a fence``), which the legalizer
+reached only 60 um away (its log: at most 1,111 sites and 166 rows of
+displacement); that is the cause to take next, not the route.
+
+The setup miss is the reset input: ``core_rst_n`` (600 ps outside) through five
+SLVT buffers into the self-test's state register, so no data cell has a faster
+flavour left.

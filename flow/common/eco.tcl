@@ -270,16 +270,26 @@ proc port_clock_offset {} {
     return $worst
 }
 
+# Sum (ps) of what the setup endpoints under margin (ps) lack of it, one path an endpoint
+proc setup_shortfall {margin} {
+    set sum 0.0
+    foreach end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin] {
+        set sum [expr {$sum + $margin - [$end slack] * 1e12}]
+    }
+    return $sum
+}
+
 # Setup by the capture clock, keeping every footprint: for each register endpoint that misses setup_margin (ps), the
 # leaf buffer that clocks it, and then the buffer above that leaf, move to the next slower flavour, so the endpoint is
-# clocked later. A move stays only if it raises the total negative slack and lowers neither the worst setup slack nor
-# hold below hold_floor (ps, or below what it was if that is lower), and keeps every port register within port_limit
-# (ps, or within what it was) of the mean. Returns the number of buffers moved.
+# clocked later. A move stays only if it lowers what the endpoints lack of setup_margin in all (setup_shortfall),
+# lowers neither the worst setup slack nor hold below hold_floor (ps, or below what it was if that is lower), and
+# keeps every port register within port_limit (ps, or within what it was) of the mean. Returns the number of buffers moved.
 proc vt_swap_capture {setup_margin hold_floor port_limit {max_rounds 5}} {
     set db [ord::get_db]
     set moved 0
-    set tried {}
     for {set round 1} {$round <= $max_rounds} {incr round} {
+        # A buffer refused in one round may serve in the next, once other moves have changed the worst path.
+        set tried {}
         set candidates {}
         foreach end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
                 -slack_max $setup_margin -sort_by_slack] {
@@ -306,22 +316,22 @@ proc vt_swap_capture {setup_margin hold_floor port_limit {max_rounds 5}} {
             set slower [slower_flavor [$old getName]]
             if {$slower eq "" || [set new [$db findMaster $slower]] eq "NULL" || [$new getWidth] != [$old getWidth]} continue
             set setup_before [sta::worst_slack_cmd max]
-            set tns_before [sta::total_negative_slack_cmd max]
+            set short_before [setup_shortfall $setup_margin]
             set hold_before [sta::worst_slack_cmd min]
             set port_before [port_clock_offset]
             $inst swapMaster $new
             set setup_after [sta::worst_slack_cmd max]
-            set tns_after [sta::total_negative_slack_cmd max]
+            set short_after [setup_shortfall $setup_margin]
             set hold_after [sta::worst_slack_cmd min]
             set port_after [port_clock_offset]
-            if {$tns_after <= $tns_before || $setup_after < $setup_before
+            if {$short_after >= $short_before || $setup_after < $setup_before
                     || $hold_after < min($hold_floor * 1e-12, $hold_before) || $port_after > max($port_limit, $port_before)} {
                 $inst swapMaster $old
                 continue
             }
             incr round_moves
-            puts [format "vt swap capture: %s %s to %s (setup %.1f ps, TNS %.1f ps, hold %.1f ps, port clocks %.1f ps)" \
-                $name [$old getName] $slower [expr {$setup_after * 1e12}] [expr {$tns_after * 1e12}] \
+            puts [format "vt swap capture: %s %s to %s (setup %.1f ps, %.1f ps short of the margin, hold %.1f ps, port clocks %.1f ps)" \
+                $name [$old getName] $slower [expr {$setup_after * 1e12}] $short_after \
                 [expr {$hold_after * 1e12}] $port_after]
         }
         incr moved $round_moves
