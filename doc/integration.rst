@@ -286,10 +286,11 @@ targets also fail: the top's 20 core chains hold 420 or 421 flops against the
 chip's sign-off.
 
 The partition is not signed off either on the present build machine. Built
-again from the committed scripts, its recorded sign-off run fails on setup
-(-42.2 ps at SS on 15 endpoints: bank 7's atomic path into bank 6's write data)
-and on 62 slew pins over 320 ps; hold (+2.7 ps at FF), port skew (37.8 ps), IR
-(0.456% and 0.520% against 0.6%), routing, LVS and DRC pass, and the scan shift
+again from the committed scripts, its recorded sign-off run misses setup by
+0.556 ps at SS on one endpoint (the reset input ``core_rst_n`` into bank 7's
+grant register) and the slew limit on 2 pins at SS (352.1 and 330.1 ps against
+320 ps, two long nets); hold (+3.8 ps at FF), port skew (26.9 ps), IR (0.519%
+against 0.6%), routing, LVS and DRC pass, and the scan shift
 simulation and the Liberty check pass on its final netlist and views. The
 partition views that ``make views`` writes are that database's. A partition
 that passed sign-off was built from earlier scripts on an earlier machine, and

@@ -829,3 +829,58 @@ displacement); that is the cause to take next, not the route.
 The setup miss is the reset input: ``core_rst_n`` (600 ps outside) through five
 SLVT buffers into the self-test's state register, so no data cell has a faster
 flavour left.
+
+**Capture clocks and drivers in the flavour-swap stage.** The stage (``tune.tcl``)
+now also moves, for a register endpoint under the setup margin, its leaf clock
+buffer and the buffer above to the next slower flavour (``vt_swap_capture``),
+kept only where the endpoints' setup improves while worst setup, hold (above its
+2 ps floor) and the port registers' clock offsets (within 40 ps of the mean) hold;
+and the driver of a pin over the slew limit to the next faster flavour
+(``vt_swap_slew``). On the same repaired route, with each change run again through
+tune, final, views and the full sign-off (``--record``):
+
+.. code-block:: text
+
+                         first run          capture by TNS,       capture by what the
+                         (scripts at        drivers for slew      endpoints lack of 5 ps
+                         2dc20e9)           (3be81bc)             (0c5a361)
+   tune (flow, SS)       -9.9 ps            +1.5 ps: leaf 25,     +1.5 ps, hold +3.8 ps:
+                                            branch 3_7, leaf 70   those three and branch
+                                            slower; wire8954 and  3_1 slower
+                                            place2555 to SLVT
+   sign-off setup SS     -9.5 ps (5         -0.075 ps (1 endpoint: -0.556 ps (1 endpoint,
+                         endpoints)         core_rst_n into        the same)
+                                            u_bank7.grant_q)
+   sign-off setup TT/FF  +51.2 / +82.8 ps   +57.3 / +87.8 ps      +57.9 / +88.0 ps
+   sign-off hold         +19.9 / +11.3 /    +17.7 / +11.3 / +5.1  +11.9 / +9.3 / +3.8
+   SS / TT / FF          +5.5 ps            ps                    ps
+   slew over 320 ps      2 pins at SS and   2 pins at SS only:    the same
+                         TT (374.5, 337.9   352.1 and 330.1 ps
+                         ps SS)
+   port skew             27.7 ps            27.3 ps               26.9 ps
+
+The second run's miss lay on an endpoint that the flow read as met (the flow's
+worst was +1.5 ps on bank 6's macro), and a move judged by the total negative
+slack, which was zero, could not help it; the stage now judges a move by what all
+endpoints under its 5 ps margin lack of it. That moved one more branch buffer,
+and the sign-off's miss on the same endpoint grew to -0.556 ps: the flow still
+reads that reset path above its 5 ps margin. The ports' delays count from the
+register nearest the mean clock arrival, which each slower clock buffer moves,
+and the stage keeps the reference from the start of its session; a trial of the
+stage that read the constraints again after every move and every move taken back
+(not kept) made the same four moves, so the reference is not the whole of the
+gap between the flow's +1.5 ps and the sign-off's figure on that path, and its
+cause is not found yet.
+
+The third run is the partition of record (``runs/signoff.csv``): stages from the
+scripts at 0c5a361 (floorplan to the first detailed route as at a2db5d5 and
+338c8cc, which they equal), SIGNOFF OPEN with 26 checks passed; the
+``slack`` and ``electrical`` rows stay in ``signoff/pending``. Other figures of
+that run: insertion 284.1 ps SS, clock skew 54.5 ps, clock slew 21.5 ps, IR
+0.519%, 54.95 mW, 0 router markers, LVS, DRC and equivalence pass. Own checks on
+its final database and netlist: the scan shift simulation passes through all 10
+chains (``make scan-check-partition``, zero delay), the floorplan check passes
+(utilization 49.5%), the Liberty check passes at slow, fast and typical (40 arcs
+each; the partition's half of ``make liberty-check``, run by hand, since the other
+half needs a final top), and the SLVT share is 8.9%. Layout picture:
+``runs/lds_partition_repaired_layout.png``.

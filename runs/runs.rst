@@ -533,3 +533,48 @@ run named in the last column is in this folder.
      - n/a
      - 92,127 die
      - ``top_closure.rst``
+   * - partition
+     - repair with the first route's guides (scripts at 2dc20e9), tune, sign-off (recorded then): setup, hold at FF, slew pins
+     - -9.5
+     - -34.5
+     - +5.5
+     - 2 slew pins
+     - 0
+     - 14,883 die
+     - ``partition_closure.rst``
+   * - partition
+     - the same route, tune with capture-clock and driver swaps (3be81bc), sign-off (recorded then)
+     - -0.075
+     - -0.075
+     - +5.1
+     - 2 slew pins at SS
+     - 0
+     - 14,883 die
+     - ``partition_closure.rst``
+   * - partition
+     - the same route, capture swaps judged by the margin's shortfall (0c5a361), sign-off recorded: SIGNOFF OPEN, 26 passed
+     - -0.556
+     - -0.556
+     - +3.8
+     - 2 slew pins at SS
+     - 0
+     - 14,883 die
+     - ``partition_closure.rst``
+   * - top
+     - tree trials on the 88.8 um trial's placement: queue macro taps by arrival (hold cells in the database 5,939 -> 5,797; write-data hold cells 672 -> 384)
+     - n/a
+     - -2,625.2 at the tree (-2,905.5)
+     - 5,797 hold cells
+     - n/a
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``
+   * - top
+     - ``make`` to global route on the repaired partition's views (2dc20e9), eight threads; the same again on the next views gave the same figures
+     - -6.2 after repair (-172.1 before)
+     - -27.3
+     - -16.2 SS / -16.4 FF
+     - 171
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``

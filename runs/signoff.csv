@@ -10,11 +10,11 @@ lds_partition,core_area_um2,14329.2
 lds_partition,die_area_um2,14883.3
 lds_partition,excepted_endpoints,54
 lds_partition,exceptions,10
-lds_partition,hold_slack_ns,0.005124
+lds_partition,hold_slack_ns,0.003793
 lds_partition,max_delays_ns,11
 lds_partition,period_ns,1
-lds_partition,power_mw,54.9536
-lds_partition,setup_slack_ns,-7.5e-05
+lds_partition,power_mw,54.9528
+lds_partition,setup_slack_ns,-0.000556
 lds_partition,synth_cells,31329
 lds_partition,timed_endpoints,19532
 lds_partition,wire_length_um,398429
