@@ -868,9 +868,25 @@ reads that reset path above its 5 ps margin. The ports' delays count from the
 register nearest the mean clock arrival, which each slower clock buffer moves,
 and the stage keeps the reference from the start of its session; a trial of the
 stage that read the constraints again after every move and every move taken back
-(not kept) made the same four moves, so the reference is not the whole of the
-gap between the flow's +1.5 ps and the sign-off's figure on that path, and its
-cause is not found yet.
+(not kept) made the same four moves. The path itself, read from the final
+database with the flow's constraints (slow corner, extracted) and from the
+sign-off's report, parts at the reference register alone:
+
+.. code-block:: text
+
+                        reference register of the        its clock    grant_q setup
+                        ports' delays (nearest the mean)  (SS)
+   flow                 u_return_xbar.ret_data[387]       302.7 ps     +2.1 ps
+   sign-off             u_lane_regs.g_lane[0].row[6]      305.4 ps     -0.6 ps
+
+Both sessions take the register nearest the mean arrival, and their means differ
+by enough to pick registers 2.7 ps apart, which is the whole difference. The
+path was inside the stage's 5 ps margin, so it was a candidate: its capture leaf
+(``clkbuf_leaf_24_core_clk_regs``) also clocks bank 7's lane registers, which
+launch the atomic operand paths at +2.1 and +3.3 ps, so slowing it does not lower
+the shortfall. Next: a wider margin on input paths in the stage (the reference
+can move by a few ps between sessions), or a capture buffer of the grant register
+alone.
 
 The third run is the partition of record (``runs/signoff.csv``): stages from the
 scripts at 0c5a361 (floorplan to the first detailed route as at a2db5d5 and

@@ -73,7 +73,7 @@ Done in the closure round, and measured at the stage named:
 - Top synthesis takes the partition abstract as an order-only prerequisite, so that the final views, which rewrite it, no longer make a second `make` call synthesise the top again and rebuild every stage.
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Partition timing: setup -0.556 ps at SS on one endpoint, the reset input core_rst_n through five SLVT buffers into u_bank7.grant_q, which the flow's flavour-swap stage reads as met by more than its 5 ps margin (its worst is +1.5 ps on bank 6's macro); where the flow and the sign-off part on that path is not found yet. Slew: 2 pins at SS only (352.1 and 330.1 ps against 320) on two long nets whose drivers are SLVT already; the first net's buffer was put 60 um from its load when the routed repair's legalization moved it, left over a macro, into the nearest fence. Next: keep such a cell out of the fences, and a repair round that buffers both nets (`runs/partition_closure.rst`).
+- Partition timing: setup -0.556 ps at SS on one endpoint, the reset input core_rst_n through five SLVT buffers into u_bank7.grant_q, which the flow reads at +2.1 ps: its session takes as the ports' reference the register nearest the mean arrival, 2.7 ps earlier than the one that sign-off takes, and the path's capture leaf also launches the bank's atomic operand paths (+2.1 and +3.3 ps), so the stage's capture swap refused it. Slew: 2 pins at SS only (352.1 and 330.1 ps against 320) on two long nets whose drivers are SLVT already; the first net's buffer was put 60 um from its load when the routed repair's legalization moved it, left over a macro, into the nearest fence. Next: keep such a cell out of the fences, and a repair round that buffers both nets (`runs/partition_closure.rst`).
 - Top routing: at placement density 0.33 the detailed route falls from 56,196 violations to 3,451 in 13 iterations (2 h 41 min at twelve threads, stopped there by `TOP_DROUTE_END_ITER` to measure the later stages; at 0.45 it stood at 18,477 after eight). Every marker left lies in the spine between x 120 and 240 um: the south channel beside the centre gap (between the south partitions' pin rows and the queue macros) and the macro row next to the gap, where the issue broadcast's trunks (each lane-field bit drives the same pin of a west and an east partition, 183 um apart), the partitions' pin rows and the centre's cells meet, and where the macro row crosses east-west only on M6 and in the gap. Two placement trials did not help: density 0.25 costs 160 ps of setup for 10% less overflow in a trial global route at the detailed router's capacities, and the issue registers held to the north channel raise that overflow from 2,772 to 12,353 units (`runs/top_closure.rst`). Next: the queue macro row at the centre (its crossing band and the pins that face the gap) and the spine's channels.
 - Top timing and electrical on that unfinished route, after the flavour-swap repair: setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF, a queue macro's write data) and -57.7 ps (shift and `bist`, FF, the queue BIST's read address, which the repair's hold swaps in `func` do not see), 499 slew pins (worst 670.7 ps), port skew 55.9 ps against 50, and chain 20 ends on a synchroniser's first stage (crossings). IR: VSS 2.175% against 1.8%, VDD met. `levels` failed because the partition's recorded sign-off predated the RTL change DR-29; the partition's sign-off was then run again on the current RTL (same database): SIGNOFF PASS, 29 checks, setup +1.5 ps, hold +1.5 ps, IR 0.52%, 55.45 mW, not recorded again in `runs/signoff.csv`.
 - Top repair with new cells: the committed repair stage on the routed database only swaps flavours. An incremental route of new cells in a new session ran on the signed-off partition once one net that the router refused was dropped too, but stopped at 45 violations in one spot (trial, `runs/partition_closure.rst`), so the top's slew, capacitance and hold misses that need cells have no repair after detailed routing yet.
