@@ -102,7 +102,7 @@ $(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/4_scan.odb flow/top/global_place.t
 $(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb flow/top/detail_place.tcl
 	$(call top_stage,detail_place)
 
-$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/cts.tcl
+$(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/cts.tcl flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl
 	$(call top_stage,cts)
 
 $(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tcl

@@ -1,4 +1,6 @@
 source flow/top/settings.tcl
+source flow/common/scan_stitch.tcl
+source flow/common/scan_reorder.tcl
 set_thread_count $threads
 
 read_libraries {slow fast}
@@ -376,6 +378,18 @@ foreach clock [dict keys $partition_clocks] {
 # TIMING WITH THE TREE
 read_constraints func
 report_clock_arrivals $build_dir/reports/7_cts_clock_before_repair.rpt
+
+# SCAN CHAIN ORDER
+# See scan_reorder.tcl: with the tree built, each chain is stitched again leaf by leaf, so that its shift paths run
+# from a later branch into an earlier one or within one leaf.
+set scan_outputs {}
+foreach {clock inputs outputs} $scan_chains { lappend scan_outputs {*}$outputs }
+lassign [reorder_scan_chains $scan_outputs $scan_order_skew $scan_order_weight] wire_before wire_after late_before \
+    late_after removed
+puts [format "scan order: chain wire %.0f -> %.0f um, links into a leaf later by over %.0f ps %d -> %d, %d link buffers removed" \
+    $wire_before $wire_after $scan_order_skew $late_before $late_after $removed]
+detailed_placement
+estimate_parasitics -placement
 
 # REPAIR
 # The clock gate copies stretch each gate's enable net over the spine, and placement's repair saw only the first gate.

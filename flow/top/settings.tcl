@@ -406,6 +406,11 @@ set hold_margin 6
 set hold_uncertainty 8 ;# ps, as the constraints give it
 # 55 ps on every mode put 1,200 hold buffers on the queue macros' write data in func (build of 3e0728c)
 set queue_hold_guard {func 25 shift 65 bist 65}
+# Scan order after the tree (scan_reorder.tcl): a link into a leaf whose mean arrival is more than this (ps) after its
+# launch leaf's counts this many um of wire for each ps beyond it; a hold cell costs about 20 um of wire in area and
+# about 15 ps of delay at the slow corner
+set scan_order_skew 10
+set scan_order_weight 1.5
 # Repair on the routed database by flavour swaps: setup to this margin (ps), port registers' clocks within this
 # offset of the mean (ps, sign-off takes 50), hold to this margin while setup keeps the floor (ps)
 set eco_setup_margin 5
