@@ -82,7 +82,8 @@ $(PARTITION_BUILD)/5_2_route.odb: $(PARTITION_BUILD)/5_1_grt.odb flow/partition/
 	$(PARTITION_STAGE) flow/partition/detail_route.tcl
 
 # REPAIR ON THE ROUTED DATABASE
-$(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/eco.tcl flow/common/eco.tcl flow/common/extract.tcl \
+$(PARTITION_BUILD)/5_3_eco.odb: $(PARTITION_BUILD)/5_2_route.odb flow/partition/eco.tcl flow/common/eco.tcl flow/common/eco_buffers.tcl \
+		flow/common/extract.tcl \
 		flow/partition/timing.tcl flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
 	$(PARTITION_STAGE) flow/partition/eco.tcl
 

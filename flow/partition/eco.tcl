@@ -2,6 +2,7 @@ source flow/partition/settings.tcl
 source flow/partition/open.tcl
 source flow/partition/timing.tcl
 source flow/common/eco.tcl
+source flow/common/eco_buffers.tcl
 set ::clock_tree_built 1
 
 # PARASITICS
@@ -62,6 +63,26 @@ if {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_vt_swap -skip_crit_vt_swap
     repair_hold
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_repaired.txt
+    # Registers that the data path's repair leaves short of the setup margin take a later capture clock where their
+    # own launch paths and hold allow it (the reset input's paths into the bank grant registers, all SLVT already).
+    set delayed [eco_capture_delay $eco_setup_margin $hold_margin $eco_port_clock_limit $capture_delay_buffer]
+    puts "eco: [llength $delayed] registers take a later capture clock"
+    # Nets that the repair leaves over the slew limit, in its own estimate or once its cells are legalized, take a
+    # repeater halfway to their far loads (a repair buffer that legalization put 60 um from its load, and a placement
+    # buffer's 80 um net, were left so and missed the limit after routing). Each round is legalized and routed
+    # globally before the timer reads the nets again.
+    for {set round 0} {1} {incr round} {
+        puts "eco: [legalize_changed $snapshot] new or resized cells legalized"
+        global_route -end_incremental -allow_congestion
+        set violators [dict size [slew_violators]]
+        puts "eco: $violators slew violations after legalization"
+        if {$violators == 0 || $round == 3} break
+        global_route -start_incremental -allow_congestion
+        puts "eco: [eco_split_slew_nets $slew_repeater] slew repeaters"
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_placed.txt
+    report_corner_slack $out/eco_slack_placed.txt
+    global_route -start_incremental -allow_congestion
     eco_route $snapshot $out/eco_drc.rpt $build_dir/5_3_eco.odb $guides
     set rerouted $count
 } else {

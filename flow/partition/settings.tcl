@@ -100,6 +100,10 @@ set eco_slew_margin 15
 set eco_cap_margin 10
 # Port registers are held to 50 ps from the mean clock arrival; leaves past this are made faster after routing
 set eco_port_clock_limit 40
+# A register that the routed repair leaves short of its setup margin may take this buffer on its clock pin (about 15 ps
+# at the slow corner), and a net that it leaves over the slew limit this repeater
+set capture_delay_buffer BUFx2_ASAP7_75t_L
+set slew_repeater BUFx4f_ASAP7_75t_L
 # Flavour swaps on the repaired route (ps): setup to this margin, hold to this margin while setup keeps the floor
 set tune_setup_margin 5
 set tune_hold_margin 2
