@@ -285,16 +285,14 @@ targets also fail: the top's 20 core chains hold 420 or 421 flops against the
 8,417 core flops. The top's views of this note are therefore not fit for a
 chip's sign-off.
 
-The partition is not signed off either on the present build machine. Built
-again from the committed scripts, its recorded sign-off run misses setup by
-0.556 ps at SS on one endpoint (the reset input ``core_rst_n`` into bank 7's
-grant register) and the slew limit on 2 pins at SS (352.1 and 330.1 ps against
-320 ps, two long nets); hold (+3.8 ps at FF), port skew (26.9 ps), IR (0.519%
-against 0.6%), routing, LVS and DRC pass, and the scan shift
-simulation and the Liberty check pass on its final netlist and views. The
-partition views that ``make views`` writes are that database's. A partition
-that passed sign-off was built from earlier scripts on an earlier machine, and
-the present tools do not repeat it.
+The partition is signed off on the present build machine. Built from the
+committed scripts (repair and later stages from the scripts at ff0ab2c), its
+recorded sign-off run gives SIGNOFF PASS with 28 checks: setup +5.66 ps at SS
+(``func`` and ``bist``), hold +4.5 ps at FF, no slew or capacitance miss, port
+skew 36.1 ps, insertion 282.4 ps at SS, IR 0.456% (VDD) and 0.519% (VSS)
+against 0.6%, 54.95 mW in the workload window, routing, LVS and DRC clean. The
+scan shift simulation and the Liberty check pass on its final netlist and
+views. The partition views that ``make views`` writes are that database's.
 
 Measured figures are in the run table, and the README states whether the design
 is signed off.

@@ -827,10 +827,10 @@ balanced to the clock-tree figures, so its partitions' registers are clocked
 about 14 ps (slow) and 9 ps (fast) later than its own. The partition rebuilt on
 the present machine (partition closure record, rebuild) has a mean register
 arrival of 274.2 ps (slow) and 152.1 ps (fast) after its first route, and port
-skew 37.8 ps at sign-off. The partition of record (repair with the first route's
-guides and capture-clock swaps, partition closure record) reads 284.1 ps
-insertion at the slow corner at sign-off, clock skew 54.5 ps and port skew
-26.9 ps.
+skew 37.8 ps at sign-off. The signed-off partition of record (repair with the first route's guides,
+capture-clock buffers and swaps, partition closure record) reads 282.4 ps
+insertion at the slow corner at sign-off (205.2 ps TT, 161.5 ps FF), clock skew
+63.5 ps, port skew 36.1 ps at SS (29.1 TT, 24.6 FF) and clock slew 27.3 ps.
 
 The top's tree puts a buffer at most every 60 um along its nets: without it the
 tree builder left register-tree nets up to 180 um long along the spine, and the

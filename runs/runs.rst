@@ -578,3 +578,21 @@ run named in the last column is in this folder.
      - n/a
      - 92,127 die
      - ``top_closure.rst``
+   * - partition
+     - the same first route, repair with capture buffers and slew repeaters (ff0ab2c), sign-off recorded: SIGNOFF PASS, 28 passed
+     - +5.66
+     - 0
+     - +4.5 FF
+     - 0
+     - 0
+     - 14,883 die
+     - ``partition_closure.rst``
+   * - top
+     - tree and global route from the last build's placement with the scan chains reordered by leaf after the tree (d88d2db), six threads, trial
+     - -12.4 after repair (-150.7 before)
+     - -15.4
+     - -10.0 SS / -13.5 FF; 3,931 hold cells (6,194)
+     - 164
+     - n/a
+     - 92,127 die
+     - ``top_closure.rst``

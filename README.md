@@ -10,33 +10,33 @@ The picture is the routed top without its supply nets (run record `runs/top_rout
 
 ## Targets and results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-off figures come from the full runs recorded in `runs/signoff.csv`: the partition's from its repaired route on the present machine (stages from the scripts at 0c5a361, whose floorplan to first detailed route equal those at a2db5d5 and 338c8cc; recorded with those scripts, `runs/partition_closure.rst`, section The repair with the first route's guides; the earlier machine's signed-off database from the scripts at 2eeb1f2 is not repeated by `make` here), the top's from the first pass (database and record at 4fb305d). The top's current figures come from a sign-off run, not recorded, on a route stopped after iteration 12 of its detailed route (scripts at 7f35227, `runs/top_closure.rst`). The SRAM macros have typical-only views, so every timing, power and IR figure that involves them is an estimate.
+Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-off figures come from the full runs recorded in `runs/signoff.csv`: the partition's from its signed-off database on the present machine (repair and later stages from the scripts at ff0ab2c, floorplan to first detailed route as at a2db5d5 and 338c8cc, which they equal; `runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair), the top's from the first pass (database and record at 4fb305d). The top's current figures come from a sign-off run, not recorded, on a route stopped after iteration 12 of its detailed route (scripts at 7f35227, `runs/top_closure.rst`). The SRAM macros have typical-only views, so every timing, power and IR figure that involves them is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 ns, setup slack >= 0 | **-0.556 ps** (1 endpoint: the reset input core_rst_n into u_bank7.grant_q), +57.9 ps at TT, +88.0 ps at FF (-42.2 ps on the previous repaired route; +1.5 ps on the earlier machine's database, 2eeb1f2) | partition sign-off, recorded, scripts at 0c5a361, `partition_closure.rst` |
+| Core clock, partition | 1.0 ns, setup slack >= 0 | **+5.66 ps** (the reset input core_rst_n into u_bank5.grant_q), +67.9 ps at TT, +97.3 ps at FF, the same in `bist`; output setup +50.3 ps (-0.556 ps on the previous run, scripts at 0c5a361) | partition sign-off, recorded, scripts at ff0ab2c, `partition_closure.rst` |
 | Core clock, top | 1.0 ns, setup slack >= 0 | -40.0 ps (17 endpoints, pop_b into a queue macro's read enable), +75.2 ps at TT; `bist` -52.9 ps (18 endpoints) on the unfinished route; -176.1 ps and `bist` -866.1 ps in the recorded run | top sign-off on the unfinished route, `top_closure.rst`, scripts at 7f35227; recorded run 4fb305d |
-| Hold | 8 ps uncertainty, slack >= 0 | partition +3.8 ps (FF), +9.3 (TT), +11.9 (SS); top `func` -15.3 ps (FF), +2.5 (SS), shift and `bist` -57.7 ps (FF) on the unfinished route (-44.9 SS / -56.6 FF in the recorded run) | partition sign-off, scripts at 0c5a361; top as above |
+| Hold | 8 ps uncertainty, slack >= 0 | partition +4.5 ps (FF), +9.8 (TT), +13.5 (SS) in every mode; top `func` -15.3 ps (FF), +2.5 (SS), shift and `bist` -57.7 ps (FF) on the unfinished route (-44.9 SS / -56.6 FF in the recorded run) | partition sign-off, scripts at ff0ab2c; top as above |
 | Read bandwidth | >= 16 dwords a cycle | 16.00 | bench `+test=workload`, both sign-off runs |
 | Request latency | <= 10 cycles | 9 on the current RTL (8 in the first pass) | bench `+test=workload`, `--only bench` at 3a3d183 |
 | Pop latency | <= 4 cycles | 2 | bench `+test=workload` |
 | Partition size | 26,000 cells estimated, 52,000 ceiling | 31,329 cells synthesized (the sign-off's count; the synthesis report gives 31,337) | partition sign-off (size PASS), 53a8830 |
 | Top size | 18,000 cells estimated, 36,000 ceiling | 27,541 cells synthesized (37,351 after placement, tree and hold repair) in the recorded run; 28,776 synthesized on the current RTL (DR-29) | top sign-off (size PASS) at 4fb305d; synthesis at 16ccafc |
 | Atomic units | 4 to 8 | 4 (peak 16 atomics a cycle when each pair's atomics alternate between its banks; bench 16.00) | `atomic_units.rst`, bench `+test=workload` |
-| SLVT share | <= 25% of cells | partition 8.9% (final database of the repaired route; 9.8% on the earlier machine's), top 2.9% (final database of the unfinished route) | `scripts/slvt_share.tcl`; partition from the scripts at 0c5a361, top at 7f35227 |
-| Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 49.5% utilization at the end (cells 4,198.2 um2; 50.2% on the earlier machine's database) | partition sign-off and floorplan check, scripts at 0c5a361 |
+| SLVT share | <= 25% of cells | partition 8.9% (final database of record), top 2.9% (final database of the unfinished route) | `scripts/slvt_share.tcl`; partition from the scripts at ff0ab2c, top at 7f35227 |
+| Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 49.5% utilization at the end (cells 4,198.8 um2) | partition sign-off and floorplan check, scripts at ff0ab2c |
 | Top outline, channels | channels <= 12 um | die 355.428 x 259.2 um (92,127 um2), channel 10.908 um, spine 86.4 um | floorplan check, final database |
-| Pin sides, chains, macros | as planned | Partition **PASS** on the repaired route's final database (utilization 49.5%, 10 chains, pins, macros; it failed at 50.2% on the earlier machine's). Top **FAIL**: its 20 core chains hold 420 or 421 flops against the plan's 400 (8,417 core flops on the 20 chains that the port list fixes), and chain 20 ends on a synchroniser's first stage (found once the check followed a first stage's D pin through the logic ahead of it; the stitching now keeps such a flop off a chain's end, not yet measured on a new final top) | `scripts/check_floorplan.tcl`; partition from the scripts at 0c5a361, top at 7f35227 |
-| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC pass (the repair's second route on the first route's guides, converged in 32 iterations); top 30,698 after two passes (recorded run); the current top not converged: 3,451 after iteration 12 of its detailed route (stopped there), 292 LVS shorts, 858 DRC markers, all in the spine's centre | partition sign-off, scripts at 0c5a361, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at 7f35227) |
-| Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.519% (the worse rail); top VSS 2.175% with VDD within 1.8% on the unfinished route (4.69% and 5.18% in the first pass); sum at the partitions at most 0.863% (VSS, partition 2; PASS) on the unfinished route, 2.41% to 3.48% in the first pass | partition sign-off, scripts at 0c5a361; top on the unfinished route (scripts at 7f35227) and at 4fb305d; `scripts/ir_sum.py` (its sum read the earlier machine's partition) |
-| Power | (estimate) | partition 54.95 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW with the four partitions at 55.45 mW each (369.6 mW in the first pass) in the workload's peak window | partition sign-off, scripts at 0c5a361; top on the unfinished route (scripts at 7f35227) |
-| Scan shift | every chain shifts | partition 10 chains PASS on the repaired route's final netlist (zero delay); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at 0c5a361); top at 7f35227 |
+| Pin sides, chains, macros | as planned | Partition **PASS** on the final database of record (utilization 49.5%, 10 chains, pins, macros). Top **FAIL**: its 20 core chains hold 420 or 421 flops against the plan's 400 (8,417 core flops on the 20 chains that the port list fixes), and chain 20 ends on a synchroniser's first stage (found once the check followed a first stage's D pin through the logic ahead of it; the stitching now keeps such a flop off a chain's end, not yet measured on a new final top) | `scripts/check_floorplan.tcl`; partition from the scripts at ff0ab2c, top at 7f35227 |
+| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC pass (the repair's second route on the first route's guides, converged in 26 iterations); top 30,698 after two passes (recorded run); the current top not converged: 3,451 after iteration 12 of its detailed route (stopped there), 292 LVS shorts, 858 DRC markers, all in the spine's centre | partition sign-off, scripts at ff0ab2c, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at 7f35227) |
+| Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.519% (VSS; VDD 0.456%); top VSS 2.175% with VDD within 1.8% on the unfinished route (4.69% and 5.18% in the first pass); sum at the partitions at most 0.863% (VSS, partition 2; PASS) on the unfinished route, 2.41% to 3.48% in the first pass | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) and at 4fb305d; `scripts/ir_sum.py` (its sum read the earlier machine's partition) |
+| Power | (estimate) | partition 54.95 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW with the four partitions at 55.45 mW each (369.6 mW in the first pass) in the workload's peak window | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) |
+| Scan shift | every chain shifts | partition 10 chains PASS on the final netlist of record (zero delay); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at ff0ab2c); top at 7f35227 |
 | Bench, gate-level, mutants, coverage | all pass, 85% / 70% mutants, 90% coverage | PASS at both levels (gatesim 22 of 22 on final netlists, coverage 100%) | both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | partition **OPEN** (26 checks pass; setup -0.556 ps on one endpoint and 2 slew pins at SS fail, in `signoff/pending`; PASS with 28 checks on the earlier machine's database, 2eeb1f2); top **FAIL** (19 checks pass on the unfinished route; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at 0c5a361), top at 7f35227 (not recorded) and 4fb305d |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks; no pending row); top **FAIL** (19 checks pass on the unfinished route; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at ff0ab2c), top at 7f35227 (not recorded) and 4fb305d |
 
 ## Status
 
-Malchin-LDS is **not signed off** at either level. The partition built from the committed scripts on the present machine (stages from the scripts at 0c5a361, sign-off recorded) gives **SIGNOFF OPEN** with 26 checks passed: setup -0.556 ps at SS on 1 endpoint (the reset input core_rst_n into u_bank7.grant_q) and 2 slew pins over 320 ps at SS (352.1 and 330.1 ps on two long nets), both in `signoff/pending`; hold +3.8 ps at FF, port skew 26.9 ps, 0 router markers, LVS and DRC pass, IR 0.519% against 0.6%. The repair on the routed database now gives the untouched nets the first route's guides back, and its second route lost 17 ps against the repair's estimate where it had lost 180 (`runs/partition_closure.rst`, section The repair with the first route's guides). The database that passed (SIGNOFF PASS, 28 checks, setup +1.5 ps) was built from the scripts at 2eeb1f2 on an earlier machine, and `make` here does not repeat it. The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built against the signed-off partition's views at placement density 0.33, was routed in detail to iteration 12 (3,451 markers left, all in the spine's centre), repaired by flavour swaps and taken through sign-off without recording: SIGNOFF FAIL with 19 checks passed, setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF) and -57.7 ps (shift and `bist`, FF), 499 slew pins, port skew 55.9 ps, IR 2.175% on VSS, 292 LVS shorts. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is, the top is not. The partition built from the committed scripts on the present machine (repair and later stages from the scripts at ff0ab2c, sign-off recorded) gives **SIGNOFF PASS** with 28 checks passed and no pending row: setup +5.66 ps at SS (+67.9 TT, +97.3 FF) in `func` and `bist`, hold +4.5 ps at FF, 0 slew pins, port skew 36.1 ps, 0 router markers, LVS and DRC pass, IR 0.519% against 0.6%, 54.95 mW. The repair on the routed database now also gives registers that its data-path repair leaves short of the margin a capture-clock buffer where their launch paths and hold allow it, and nets left over the slew limit a repeater (`runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built against the signed-off partition's views at placement density 0.33, was routed in detail to iteration 12 (3,451 markers left, all in the spine's centre), repaired by flavour swaps and taken through sign-off without recording: SIGNOFF FAIL with 19 checks passed, setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF) and -57.7 ps (shift and `bist`, FF), 499 slew pins, port skew 55.9 ps, IR 2.175% on VSS, 292 LVS shorts. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
@@ -68,12 +68,13 @@ Done in the closure round, and measured at the stage named:
 - Top on the rebuilt partition's routed views (trial: views of the partition's first detailed route, before its repair; six threads): global route setup -6.3 ps after repair (TNS -15.3 ps), 286 units of overflow, all on capacity-0 M6 edges where the south pins' nets jog over the south partitions; the detailed router counted 46,266, 19,033, 17,118, 6,045 and 1,924 violations after iterations 0, 1, 2, 3 and 9, when it was stopped (the last build at 44.4 um on the earlier partition: 56,196, 28,447, 25,903, 13,985 and 6,797 at twelve threads). The tree put 6,500 hold buffers in, because the queue macros at the row's ends are clocked after every register (705 ps against at most 672 at SS), which is the next cause to mend (`runs/top_closure.rst`, section The queue row on the routed partition's views).
 - Partition repair on the extraction and global route legalization of new and resized cells only (see the first open item; `runs/partition_closure.rst`). The new global route's detailed route converged in 12 iterations (27 before) with extracted setup -70.8 ps (-246.9 before), not yet taken through repair and sign-off.
 - Top clock tree with a buffer every 60 um at most along its nets: on the same trial, 2,510 hold buffers after the tree (6,500), register spread 130 ps (153), port registers within -40.6 / +44.4 ps of the mean (-65.5 / +60.6), global route overflow 175 (286). The queue macros at the row's ends are still the latest sinks, and hold cells on pop_b's path into the read enable still cost it setup (-179.8 ps before the global route's repair) (`runs/top_closure.rst`, section Buffers along the tree's long nets).
+- Partition closed: the routed repair's capture-clock buffers (bank 6 and 7 grant registers, the bank BIST's state) and slew repeaters took the last setup endpoint from -0.556 to +5.66 ps and the slew pins from 2 to 0; SIGNOFF PASS, 28 checks, recorded (scripts at ff0ab2c; `runs/partition_closure.rst`, layout picture `runs/lds_partition_passed_layout.png`).
+- Top scan chains reordered leaf by leaf once the tree is built (`flow/common/scan_reorder.tcl`): on a trial from the last build's placement, hold cells after the tree 6,194 -> 3,931, chain wire +11%, hold at global route -13.5 ps FF (-16.4) (`runs/top_closure.rst`, section Scan chains reordered by leaf after the tree).
 - Partition repair on the routed database with the first route's guides: the nets that the repair leaves alone take back the guides that their first detailed route followed, so only changed nets take new ones (123 new or resized cells, 35,552 of 35,677 nets on their old guides, the second route converged to 0 markers in 32 iterations and lost 17 ps against the repair's estimate, not 180). The flavour-swap stage then also slows capture clock buffers for setup and speeds slew-failing nets' drivers. Sign-off went from -42.2 ps and 62 slew pins to -0.556 ps on one endpoint and 2 slew pins at SS (`runs/partition_closure.rst`, section The repair with the first route's guides).
 - Top tree: each queue macro's clock buffer is retapped to the tree pin of its own branch whose arrival meets the register mean; on a trial the macros' write-data hold cells fell from 672 to 384. Counted in the database, the tree's hold cells are about 6,000 (the resizer's lines had given 2,510), and every register endpoint among them is a scan input on a chain link between clock gates' branches (`runs/top_closure.rst`, section Queue macro taps by arrival). The top built by `make` on the repaired partition's views reached global route with 171 units of overflow and -6.2 ps after repair, port registers at +55.5 ps of the mean (section The top on the repaired partition's views).
 - Top synthesis takes the partition abstract as an order-only prerequisite, so that the final views, which rewrite it, no longer make a second `make` call synthesise the top again and rebuild every stage.
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Partition timing: setup -0.556 ps at SS on one endpoint, the reset input core_rst_n through five SLVT buffers into u_bank7.grant_q, which the flow reads at +2.1 ps: its session takes as the ports' reference the register nearest the mean arrival, 2.7 ps earlier than the one that sign-off takes, and the path's capture leaf also launches the bank's atomic operand paths (+2.1 and +3.3 ps), so the stage's capture swap refused it. Slew: 2 pins at SS only (352.1 and 330.1 ps against 320) on two long nets whose drivers are SLVT already; the first net's buffer was put 60 um from its load when the routed repair's legalization moved it, left over a macro, into the nearest fence. Next: keep such a cell out of the fences, and a repair round that buffers both nets (`runs/partition_closure.rst`).
 - Top routing: at placement density 0.33 the detailed route falls from 56,196 violations to 3,451 in 13 iterations (2 h 41 min at twelve threads, stopped there by `TOP_DROUTE_END_ITER` to measure the later stages; at 0.45 it stood at 18,477 after eight). Every marker left lies in the spine between x 120 and 240 um: the south channel beside the centre gap (between the south partitions' pin rows and the queue macros) and the macro row next to the gap, where the issue broadcast's trunks (each lane-field bit drives the same pin of a west and an east partition, 183 um apart), the partitions' pin rows and the centre's cells meet, and where the macro row crosses east-west only on M6 and in the gap. Two placement trials did not help: density 0.25 costs 160 ps of setup for 10% less overflow in a trial global route at the detailed router's capacities, and the issue registers held to the north channel raise that overflow from 2,772 to 12,353 units (`runs/top_closure.rst`). Next: the queue macro row at the centre (its crossing band and the pins that face the gap) and the spine's channels.
 - Top timing and electrical on that unfinished route, after the flavour-swap repair: setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF, a queue macro's write data) and -57.7 ps (shift and `bist`, FF, the queue BIST's read address, which the repair's hold swaps in `func` do not see), 499 slew pins (worst 670.7 ps), port skew 55.9 ps against 50, and chain 20 ends on a synchroniser's first stage (crossings). IR: VSS 2.175% against 1.8%, VDD met. `levels` failed because the partition's recorded sign-off predated the RTL change DR-29; the partition's sign-off was then run again on the current RTL (same database): SIGNOFF PASS, 29 checks, setup +1.5 ps, hold +1.5 ps, IR 0.52%, 55.45 mW, not recorded again in `runs/signoff.csv`.
 - Top repair with new cells: the committed repair stage on the routed database only swaps flavours. An incremental route of new cells in a new session ran on the signed-off partition once one net that the router refused was dropped too, but stopped at 45 violations in one spot (trial, `runs/partition_closure.rst`), so the top's slew, capacitance and hold misses that need cells have no repair after detailed routing yet.
@@ -81,7 +82,7 @@ Open (each miss of the recorded runs has a row in `signoff/pending`):
 - Flat timing across both netlists (`make flat-timing`, each partition copy with its own SPEF) on the unfinished route: `func` setup -37.1 ps at SS (TNS -184.2 ps), hold -9.6 ps SS and -15.3 ps FF; `bist` setup -52.9 ps; shift and `bist` hold -57.7 ps at FF. FAIL, but it now agrees with the top's own figures (-40.0 ps), where the first pass read -396.2 ps against -176.1 on an unbuffered broadcast whose slew lay outside the partition's tables.
 - `make signoff` has not run from a clean checkout, and release 1.0 is not made. The partition alone took about 3 h 40 min to its GDS on the present machine (global route 36 min, detailed route 75 min, repair with its second route 92 min, tune 3 min, final 3 min, with shared cores), and the top's detailed route and repair are not yet measured, so the run does not yet fit the five hours aimed at.
 
-Own checks (not sign-off items, so not in `signoff/pending`). On the partition of record (scripts at 0c5a361): the scan shift simulation passes through all 10 chains of its final netlist (`make scan-check-partition`, zero delay), the Liberty check passes on its three views, each written in a session of its own (40 arcs a corner; run by hand with the partition's half of `make liberty-check`, since the other half needs a final top), the floorplan check passes on its final database (utilization 49.5%), and the SLVT share is 8.9%. The same checks passed on the earlier machine's signed-off partition (2eeb1f2). From the first pass's final databases:
+Own checks (not sign-off items, so not in `signoff/pending`). On the partition of record (scripts at ff0ab2c): the scan shift simulation passes through all 10 chains of its final netlist (`make scan-check-partition`, zero delay), the Liberty check passes on its three views, each written in a session of its own (40 arcs a corner; run by hand with the partition's half of `make liberty-check`, since the other half needs a final top), the floorplan check passes on its final database (utilization 49.5%), and the SLVT share is 8.9%. The same checks passed on the earlier machine's signed-off partition (2eeb1f2). From the first pass's final databases:
 - Flat timing fails as above. The IR sum at the partitions' pins (`make ir-sum`) passes on the unfinished route: at most 0.863% (top 0.344% plus the partition's 0.519%, VSS) against 2.4%; it failed at 2.41% to 3.48% in the first pass.
 - The scan shift simulation passes through all 61 top chains of the unfinished route's final netlist (`make scan-check-top`, zero delay).
 - The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the SLVT share passes at both levels. The floorplan and scan targets fail at both levels on the final databases (partition utilization 50.2% against 48 +- 2%; the top's chains of 420 and 421 flops against 400, and chain 20's end on a synchroniser's first stage), and pass on the placed partition of every landing with its supply check.
