@@ -75,7 +75,7 @@ Done in the closure round, and measured at the stage named:
 - Top synthesis takes the partition abstract as an order-only prerequisite, so that the final views, which rewrite it, no longer make a second `make` call synthesise the top again and rebuild every stage.
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Top routing: at placement density 0.33 the detailed route falls from 56,196 violations to 3,451 in 13 iterations (2 h 41 min at twelve threads, stopped there by `TOP_DROUTE_END_ITER` to measure the later stages; at 0.45 it stood at 18,477 after eight). Every marker left lies in the spine between x 120 and 240 um: the south channel beside the centre gap (between the south partitions' pin rows and the queue macros) and the macro row next to the gap, where the issue broadcast's trunks (each lane-field bit drives the same pin of a west and an east partition, 183 um apart), the partitions' pin rows and the centre's cells meet, and where the macro row crosses east-west only on M6 and in the gap. Two placement trials did not help: density 0.25 costs 160 ps of setup for 10% less overflow in a trial global route at the detailed router's capacities, and the issue registers held to the north channel raise that overflow from 2,772 to 12,353 units (`runs/top_closure.rst`). Next: the queue macro row at the centre (its crossing band and the pins that face the gap) and the spine's channels. With the chains reordered leaf by leaf after the tree (trial from the last build's placement, six threads, capped at iteration 6) the router counted 46,975, 18,106, 16,680, 5,929, 3,964, 3,124 and 2,708 violations after iterations 0 to 6 against 56,196 to 8,489 before, 2,590 of them still in the spine's centre. `make` has rebuilt the top to global route on the signed-off partition's views (overflow 282, setup -14.8 ps and hold -33.3 ps at SS after the stage's repair, 3,947 hold cells); its detailed route has not run to its end (`runs/top_closure.rst`).
+- Top routing: at placement density 0.33 the detailed route falls from 56,196 violations to 3,451 in 13 iterations (2 h 41 min at twelve threads, stopped there by `TOP_DROUTE_END_ITER` to measure the later stages; at 0.45 it stood at 18,477 after eight). Every marker left lies in the spine between x 120 and 240 um: the south channel beside the centre gap (between the south partitions' pin rows and the queue macros) and the macro row next to the gap, where the issue broadcast's trunks (each lane-field bit drives the same pin of a west and an east partition, 183 um apart), the partitions' pin rows and the centre's cells meet, and where the macro row crosses east-west only on M6 and in the gap. Two placement trials did not help: density 0.25 costs 160 ps of setup for 10% less overflow in a trial global route at the detailed router's capacities, and the issue registers held to the north channel raise that overflow from 2,772 to 12,353 units (`runs/top_closure.rst`). Next: the queue macro row at the centre (its crossing band and the pins that face the gap) and the spine's channels. With the chains reordered leaf by leaf after the tree (trial from the last build's placement, six threads, capped at iteration 6) the router counted 46,975, 18,106, 16,680, 5,929, 3,964, 3,124 and 2,708 violations after iterations 0 to 6 against 56,196 to 8,489 before, 2,590 of them still in the spine's centre. `make` has rebuilt the top to global route on the signed-off partition's views (overflow 282, setup -14.8 ps and hold -33.3 ps at SS after the stage's repair, 3,947 hold cells); its detailed route, started and stopped after iteration 4, counted 61,805 to 12,061 violations, near the committed order's figures and far above the trial's, so the trial's gain is not confirmed on this build (`runs/top_closure.rst`).
 - Top timing and electrical on that unfinished route, after the flavour-swap repair: setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF, a queue macro's write data) and -57.7 ps (shift and `bist`, FF, the queue BIST's read address, which the repair's hold swaps in `func` do not see), 499 slew pins (worst 670.7 ps), port skew 55.9 ps against 50, and chain 20 ends on a synchroniser's first stage (crossings). IR: VSS 2.175% against 1.8%, VDD met. `levels` failed because the partition's recorded sign-off predated the RTL change DR-29; the partition's sign-off was then run again on the current RTL (same database): SIGNOFF PASS, 29 checks, setup +1.5 ps, hold +1.5 ps, IR 0.52%, 55.45 mW, not recorded again in `runs/signoff.csv`.
 - Top repair with new cells: the committed repair stage on the routed database only swaps flavours. An incremental route of new cells in a new session ran on the signed-off partition once one net that the router refused was dropped too, but stopped at 45 violations in one spot (trial, `runs/partition_closure.rst`), so the top's slew, capacitance and hold misses that need cells have no repair after detailed routing yet.
 - IR drop: the partition meets its share in the recorded run (0.519%); the top meets it on VDD and misses on VSS (2.175%) on the unfinished route.
