@@ -105,16 +105,20 @@ $(TOP_BUILD)/6_detail_place.odb: $(TOP_BUILD)/5_global_place.odb flow/top/detail
 $(TOP_BUILD)/7_cts.odb: $(TOP_BUILD)/6_detail_place.odb flow/top/cts.tcl flow/common/scan_reorder.tcl flow/common/scan_stitch.tcl
 	$(call top_stage,cts)
 
-$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tcl
+$(TOP_BUILD)/8_global_route.odb: $(TOP_BUILD)/7_cts.odb flow/top/global_route.tcl flow/top/routing.tcl
 	$(call top_stage,global_route)
 
 $(TOP_BUILD)/9_detail_route.odb: $(TOP_BUILD)/8_global_route.odb flow/top/detail_route.tcl
 	$(call top_route_stage,detail_route)
 
-$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/9_detail_route.odb flow/top/eco.tcl flow/common/eco.tcl flow/common/extract.tcl
+$(TOP_BUILD)/10_eco.odb: $(TOP_BUILD)/9_detail_route.odb flow/top/eco.tcl flow/top/routing.tcl flow/common/eco.tcl \
+		flow/common/eco_buffers.tcl flow/common/extract.tcl
 	$(call top_route_stage,eco)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/10_eco.odb flow/top/final.tcl
+$(TOP_BUILD)/11_tune.odb: $(TOP_BUILD)/10_eco.odb flow/top/tune.tcl flow/common/eco.tcl flow/common/extract.tcl
+	$(call top_route_stage,tune)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/11_tune.odb flow/top/final.tcl
 	$(call top_stage,final)
 
 # GDS

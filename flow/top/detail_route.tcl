@@ -11,13 +11,15 @@ partition_m6_to_master
 
 # DETAILED ROUTE
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# The router runs to its own end (64 iterations or no violations). TOP_DROUTE_END_ITER stops it earlier for a trial
-# whose database is wanted for the later stages' figures; such a route is unfinished and is recorded as such.
-set end_iteration {}
+# This first route is the repair stage's source of parasitics: the repair places new cells, and its second route,
+# from the global route's guides with every wire destroyed, is the route of record and runs to the router's own end.
+# So this one stops after iteration 15, when the router's count had stopped falling (171 after iteration 7, 151 after
+# 13 and 14, 149 after 15; all in the south pin row, see routing.tcl). TOP_DROUTE_END_ITER sets another end.
+set end_iteration [list -droute_end_iter 15]
 if {[info exists ::env(TOP_DROUTE_END_ITER)]} {
     set end_iteration [list -droute_end_iter $::env(TOP_DROUTE_END_ITER)]
-    puts "detailed route stops after iteration $::env(TOP_DROUTE_END_ITER) (TOP_DROUTE_END_ITER)"
 }
+puts "detailed route stops after iteration [lindex $end_iteration 1]"
 # TOP_DROUTE_SNAPSHOTS names a folder where the router writes its database after every iteration (drt_iterN.odb), so
 # that a route stopped by hand still leaves its last finished iteration for study; the stage's own database is
 # written only at the router's end.

@@ -1,4 +1,5 @@
 source flow/top/settings.tcl
+source flow/top/routing.tcl
 set_thread_count $threads
 
 read_libraries {slow fast}
@@ -11,17 +12,10 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set reports $build_dir/reports
 
 # GLOBAL ROUTE
-# Layer capacities that the detailed router can fill: the share of each layer's tracks that it filled in the
-# partition's crossbar band (M2 0.45, M3 0.35, M4 0.1, M5 0.3; the same figures as the partition's global route).
-# At full capacity the spine's centre showed almost no overflow (282 units, most on M6 over the south port rows),
-# while the detailed router left 12,061 markers there after iteration 4, four in five on M2 to M4: its guides packed
-# M2 in the centre's 20 um bins to about nine tenths of its tracks. At these capacities the guides of the centre's
-# nets take the partitions' free M6 tracks and the spine's outer columns instead. M6 and M7 carry the partitions'
-# bands and the strap tracks as obstructions already.
-foreach {layer adjustment} {M2 0.45 M3 0.35 M4 0.1 M5 0.3 M6 0 M7 0} { set_global_routing_layer_adjustment $layer $adjustment }
-# After 20 rounds about 30 gcell edges still overflow, all in the first gcell row along the south edge where the
-# request and operand pins jog on M6 and M7 only, and 30 more rounds take 25 minutes to leave 15. Those few are left
-# to the detailed router.
+set_top_routing_capacity
+# After 20 rounds at these capacities 298 units still overflow, 284 of them on M6 in the first gcell rows along the
+# south edge, where the request and operand pins jog on M6 and M7 only; the spine is clear. They are left to the
+# detailed router.
 partition_m6_obstructions
 global_route -allow_congestion -congestion_iterations 20 -congestion_report_file $reports/8_global_route_congestion.rpt \
     -verbose

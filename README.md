@@ -10,13 +10,13 @@ The picture is the routed top without its supply nets (run record `runs/top_rout
 
 ## Targets and results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-off figures come from the full runs recorded in `runs/signoff.csv`: the partition's from its signed-off database on the present machine (repair and later stages from the scripts at ff0ab2c, floorplan to first detailed route as at a2db5d5 and 338c8cc, which they equal; `runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair), the top's from the first pass (database and record at 4fb305d). The top's current figures come from a sign-off run, not recorded, on a route stopped after iteration 12 of its detailed route (scripts at 7f35227, `runs/top_closure.rst`). The SRAM macros have typical-only views, so every timing, power and IR figure that involves them is an estimate.
+Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-off figures come from the full runs recorded in `runs/signoff.csv`: the partition's from its signed-off database on the present machine (repair and later stages from the scripts at ff0ab2c, floorplan to first detailed route as at a2db5d5 and 338c8cc, which they equal; `runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair), the top's from the first pass (database and record at 4fb305d). The top's current figures come from a sign-off run, not recorded, on its first detailed route at the detailed router's measured layer capacities, which the stage ends after iteration 15 as the repair's source of parasitics, repaired by flavour swaps only (scripts at fafc216, `runs/top_closure.rst`, section Sign-off on the first route at the measured capacities); the repair with new cells and the second route that follow it are new and not yet measured to sign-off. The SRAM macros have typical-only views, so every timing, power and IR figure that involves them is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
 | Core clock, partition | 1.0 ns, setup slack >= 0 | **+5.66 ps** (the reset input core_rst_n into u_bank5.grant_q), +67.9 ps at TT, +97.3 ps at FF, the same in `bist`; output setup +50.3 ps (-0.556 ps on the previous run, scripts at 0c5a361) | partition sign-off, recorded, scripts at ff0ab2c, `partition_closure.rst` |
-| Core clock, top | 1.0 ns, setup slack >= 0 | -40.0 ps (17 endpoints, pop_b into a queue macro's read enable), +75.2 ps at TT; `bist` -52.9 ps (18 endpoints) on the unfinished route; -176.1 ps and `bist` -866.1 ps in the recorded run | top sign-off on the unfinished route, `top_closure.rst`, scripts at 7f35227; recorded run 4fb305d |
-| Hold | 8 ps uncertainty, slack >= 0 | partition +4.5 ps (FF), +9.8 (TT), +13.5 (SS) in every mode; top `func` -15.3 ps (FF), +2.5 (SS), shift and `bist` -57.7 ps (FF) on the unfinished route (-44.9 SS / -56.6 FF in the recorded run) | partition sign-off, scripts at ff0ab2c; top as above |
+| Core clock, top | 1.0 ns, setup slack >= 0 | -93.5 ps (5 endpoints, the port input req_op[62] into u_req_buffer.slot0_op[62]); `bist` -92.2 ps (19 endpoints) on the first route at the measured capacities with the flavour-swap repair; -40.0 ps on the route at full capacity (7f35227); -176.1 ps and `bist` -866.1 ps in the recorded run | top sign-off on the first route, `top_closure.rst`, scripts at fafc216; recorded run 4fb305d |
+| Hold | 8 ps uncertainty, slack >= 0 | partition +4.5 ps (FF), +9.8 (TT), +13.5 (SS) in every mode; top `func` -24.7 ps (FF, 83 endpoints), -12.5 (SS), `bist` -19.3 ps (FF) on the first route at the measured capacities (-15.3 FF and -57.7 shift and `bist` at 7f35227; -44.9 SS / -56.6 FF in the recorded run) | partition sign-off, scripts at ff0ab2c; top as above |
 | Read bandwidth | >= 16 dwords a cycle | 16.00 | bench `+test=workload`, both sign-off runs |
 | Request latency | <= 10 cycles | 9 on the current RTL (8 in the first pass) | bench `+test=workload`, `--only bench` at 3a3d183 |
 | Pop latency | <= 4 cycles | 2 | bench `+test=workload` |
@@ -27,16 +27,16 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 49.5% utilization at the end (cells 4,198.8 um2) | partition sign-off and floorplan check, scripts at ff0ab2c |
 | Top outline, channels | channels <= 12 um | die 355.428 x 259.2 um (92,127 um2), channel 10.908 um, spine 86.4 um | floorplan check, final database |
 | Pin sides, chains, macros | as planned | Partition **PASS** on the final database of record (utilization 49.5%, 10 chains, pins, macros). Top **FAIL**: its 20 core chains hold 420 or 421 flops against the plan's 400 (8,417 core flops on the 20 chains that the port list fixes), and chain 20 ends on a synchroniser's first stage (found once the check followed a first stage's D pin through the logic ahead of it; the stitching now keeps such a flop off a chain's end, not yet measured on a new final top) | `scripts/check_floorplan.tcl`; partition from the scripts at ff0ab2c, top at 7f35227 |
-| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC pass (the repair's second route on the first route's guides, converged in 26 iterations); top 30,698 after two passes (recorded run); the current top not converged: 3,451 after iteration 12 of its detailed route (stopped there), 292 LVS shorts, 858 DRC markers, all in the spine's centre | partition sign-off, scripts at ff0ab2c, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at 7f35227) |
-| Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.519% (VSS; VDD 0.456%); top VSS 2.175% with VDD within 1.8% on the unfinished route (4.69% and 5.18% in the first pass); sum at the partitions at most 0.863% (VSS, partition 2; PASS) on the unfinished route, 2.41% to 3.48% in the first pass | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) and at 4fb305d; `scripts/ir_sum.py` (its sum read the earlier machine's partition) |
+| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC pass (the repair's second route on the first route's guides, converged in 26 iterations); top 30,698 after two passes (recorded run); at the detailed router's measured capacities the top's first route leaves 149 markers after iteration 15, none in the spine (all on the port nets over the south partitions), and 1 LVS short, against 3,451 markers and 292 shorts in the spine's centre at full capacity (7f35227); sign-off also finds 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6 | partition sign-off, scripts at ff0ab2c, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at fafc216 and 7f35227) |
+| Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.519% (VSS; VDD 0.456%); top VDD 2.051%, VSS 1.885% on the first route at the measured capacities (VSS 2.175% at 7f35227; 4.69% and 5.18% in the first pass); sum at the partitions at most 0.863% (VSS, partition 2; PASS) on the unfinished route, 2.41% to 3.48% in the first pass | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) and at 4fb305d; `scripts/ir_sum.py` (its sum read the earlier machine's partition) |
 | Power | (estimate) | partition 54.95 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW with the four partitions at 55.45 mW each (369.6 mW in the first pass) in the workload's peak window | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) |
 | Scan shift | every chain shifts | partition 10 chains PASS on the final netlist of record (zero delay); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at ff0ab2c); top at 7f35227 |
 | Bench, gate-level, mutants, coverage | all pass, 85% / 70% mutants, 90% coverage | PASS at both levels (gatesim 22 of 22 on final netlists, coverage 100%) | both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks; no pending row); top **FAIL** (19 checks pass on the unfinished route; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at ff0ab2c), top at 7f35227 (not recorded) and 4fb305d |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks; no pending row); top **FAIL** (17 checks pass on the first route at the measured capacities; crossings and clocks fail on pending rows that this run found met, and on clock slew; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at ff0ab2c), top at fafc216 (not recorded) and 4fb305d |
 
 ## Status
 
-Malchin-LDS is **not signed off**: the partition is, the top is not. The partition built from the committed scripts on the present machine (repair and later stages from the scripts at ff0ab2c, sign-off recorded) gives **SIGNOFF PASS** with 28 checks passed and no pending row: setup +5.66 ps at SS (+67.9 TT, +97.3 FF) in `func` and `bist`, hold +4.5 ps at FF, 0 slew pins, port skew 36.1 ps, 0 router markers, LVS and DRC pass, IR 0.519% against 0.6%, 54.95 mW. The repair on the routed database now also gives registers that its data-path repair leaves short of the margin a capture-clock buffer where their launch paths and hold allow it, and nets left over the slew limit a repeater (`runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built against the signed-off partition's views at placement density 0.33, was routed in detail to iteration 12 (3,451 markers left, all in the spine's centre), repaired by flavour swaps and taken through sign-off without recording: SIGNOFF FAIL with 19 checks passed, setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF) and -57.7 ps (shift and `bist`, FF), 499 slew pins, port skew 55.9 ps, IR 2.175% on VSS, 292 LVS shorts. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is, the top is not. The partition built from the committed scripts on the present machine (repair and later stages from the scripts at ff0ab2c, sign-off recorded) gives **SIGNOFF PASS** with 28 checks passed and no pending row: setup +5.66 ps at SS (+67.9 TT, +97.3 FF) in `func` and `bist`, hold +4.5 ps at FF, 0 slew pins, port skew 36.1 ps, 0 router markers, LVS and DRC pass, IR 0.519% against 0.6%, 54.95 mW. The repair on the routed database now also gives registers that its data-path repair leaves short of the margin a capture-clock buffer where their launch paths and hold allow it, and nets left over the slew limit a repeater (`runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 17 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS, 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
@@ -62,7 +62,7 @@ Done in the closure round, and measured at the stage named:
 - Top global route at the partitions' true M6 capacity (DR-26): the region adjustment that stood for the partitions' M6 bands had underflowed on 903 gcell edges to 65,531 tracks each (GRT-0113), so the global router saw M6 over the partitions as free and the detailed router met the bands. The bands now stand as the top's own obstructions during global routing. With them the same database overflows on 1,362 edges; with the south pins kept off the partition grid's M7 strap columns (DR-27), on 292 (trial against the capped route's views, `runs/top_closure.rst`). The abstract's M6 bands now carry DESIGNRULEWIDTH 0.032, without which a detailed router spaces them as wide metal and the free tracks between them are unusable (DR-28), and the south pins keep 1 um from the die's corners, where a detailed-route probe found no path from the first pin (DRT-0255).
 - Top placement at the detailed router's capacities (trial, not kept): with the partition's measured layer adjustments before placement and global route, the top overflows by 66,988 units (97,322 with one site of padding a cell), nearly all horizontal in the spine's centre or detouring over the partitions on M6; spreading the cells does not lower the centre cut, which the logic sets (`runs/top_closure.rst`).
 - Centre cut by source: of the 3,150 nets with pins on both sides of the spine's centre line, 1,193 are the issue stage's broadcast and 1,019 came straight from the partitions' return pins, because synthesis folded the return merge's per-side ORs into one gate a bit. With the side merges kept (DR-29) 19 return nets cross, the centre cut falls from 74% to 61% of the free tracks at the global route, and a trial global route at the measured capacities from 25,566 to 8,641 units of overflow.
-- Top repair on the routed database by flavour swaps only (setup in `func` and `bist`, the port registers' clock buffers both ways, hold), since a repair with new cells routes the whole top again (`flow/top/eco.tcl`; run end to end on the first pass's routed top).
+- Top repair on the routed database by flavour swaps (setup in `func` and `bist`, the port registers' clock buffers both ways, hold), now the stage after the repair with new cells (`flow/top/tune.tcl`; run end to end on the first pass's routed top and on the first route at the measured capacities).
 - Top scan stitching and hold: a chain's end is kept off a synchroniser's first stage also where the D pin is reached through logic (chain 20 ended on `u_ring_head.g_status[17].u_sync.meta` behind its reset gate; the floorplan check now finds it too), hold is repaired after the tree in `func`, shift and `bist` with a hold guard on the queue macros' clock pins by mode (25 ps in `func`, 65 in shift and `bist`), and the routed repair's hold swaps run in every mode. A trial that stitched each strip one clock gate at a time cut the hold buffers on scan inputs from 3,109 to 557 but doubled the scan wire (50.5 mm against 23.2) and left half as many router markers again after six iterations, so the top stitches by place (`runs/top_closure.rst`).
 - Top queue row: the gap at the centre widened from 44.4 to 88.8 um, so the innermost macro columns stand where 1,705 to 1,756 nets cross instead of 2,224 to 2,378, and the row moved 8.64 um north of the spine's centre, since the router's markers lay in the south channel where the ports, the south partitions' pins and the spine's logic meet. In a trial on a pre-route abstract of the partition, the trial global route's overflow fell from 7,309 to 4,114 and then 1,206 units, and, taken through the tree, global route and the detailed router's first iteration at six threads, the northern row left 1,823 hold buffers against 4,110, 6 units of global-route overflow against 23 and 51,258 and 21,513 router violations after iterations 0 and 1 against 78,086 and 45,070 (trial abstract; not yet routed on the partition's real views) (`runs/top_closure.rst`, sections Queue row gap and Queue row north of the spine's centre). Mirroring the east macros (pins away from the gap) had raised it (5,299 against 4,019, not kept).
 - Top on the rebuilt partition's routed views (trial: views of the partition's first detailed route, before its repair; six threads): global route setup -6.3 ps after repair (TNS -15.3 ps), 286 units of overflow, all on capacity-0 M6 edges where the south pins' nets jog over the south partitions; the detailed router counted 46,266, 19,033, 17,118, 6,045 and 1,924 violations after iterations 0, 1, 2, 3 and 9, when it was stopped (the last build at 44.4 um on the earlier partition: 56,196, 28,447, 25,903, 13,985 and 6,797 at twelve threads). The tree put 6,500 hold buffers in, because the queue macros at the row's ends are clocked after every register (705 ps against at most 672 at SS), which is the next cause to mend (`runs/top_closure.rst`, section The queue row on the routed partition's views).
@@ -75,9 +75,9 @@ Done in the closure round, and measured at the stage named:
 - Top synthesis takes the partition abstract as an order-only prerequisite, so that the final views, which rewrite it, no longer make a second `make` call synthesise the top again and rebuild every stage.
 
 Open (each miss of the recorded runs has a row in `signoff/pending`):
-- Top routing: at placement density 0.33 the detailed route falls from 56,196 violations to 3,451 in 13 iterations (2 h 41 min at twelve threads, stopped there by `TOP_DROUTE_END_ITER` to measure the later stages; at 0.45 it stood at 18,477 after eight). Every marker left lies in the spine between x 120 and 240 um: the south channel beside the centre gap (between the south partitions' pin rows and the queue macros) and the macro row next to the gap, where the issue broadcast's trunks (each lane-field bit drives the same pin of a west and an east partition, 183 um apart), the partitions' pin rows and the centre's cells meet, and where the macro row crosses east-west only on M6 and in the gap. Two placement trials did not help: density 0.25 costs 160 ps of setup for 10% less overflow in a trial global route at the detailed router's capacities, and the issue registers held to the north channel raise that overflow from 2,772 to 12,353 units (`runs/top_closure.rst`). Next: the queue macro row at the centre (its crossing band and the pins that face the gap) and the spine's channels. With the chains reordered leaf by leaf after the tree (trial from the last build's placement, six threads, capped at iteration 6) the router counted 46,975, 18,106, 16,680, 5,929, 3,964, 3,124 and 2,708 violations after iterations 0 to 6 against 56,196 to 8,489 before, 2,590 of them still in the spine's centre. `make` has rebuilt the top to global route on the signed-off partition's views (overflow 282, setup -14.8 ps and hold -33.3 ps at SS after the stage's repair, 3,947 hold cells); its detailed route, started and stopped after iteration 4, counted 61,805 to 12,061 violations, near the committed order's figures and far above the trial's, so the trial's gain is not confirmed on this build (`runs/top_closure.rst`).
-- Top timing and electrical on that unfinished route, after the flavour-swap repair: setup -40.0 ps (`func`) and -52.9 ps (`bist`), hold -15.3 ps (`func`, FF, a queue macro's write data) and -57.7 ps (shift and `bist`, FF, the queue BIST's read address, which the repair's hold swaps in `func` do not see), 499 slew pins (worst 670.7 ps), port skew 55.9 ps against 50, and chain 20 ends on a synchroniser's first stage (crossings). IR: VSS 2.175% against 1.8%, VDD met. `levels` failed because the partition's recorded sign-off predated the RTL change DR-29; the partition's sign-off was then run again on the current RTL (same database): SIGNOFF PASS, 29 checks, setup +1.5 ps, hold +1.5 ps, IR 0.52%, 55.45 mW, not recorded again in `runs/signoff.csv`.
-- Top repair with new cells: the committed repair stage on the routed database only swaps flavours. An incremental route of new cells in a new session ran on the signed-off partition once one net that the router refused was dropped too, but stopped at 45 violations in one spot (trial, `runs/partition_closure.rst`), so the top's slew, capacitance and hold misses that need cells have no repair after detailed routing yet.
+- Top routing: at full layer capacity the global route showed no overflow in the spine while its guides filled nine tenths of M2 and M4 there, and the detailed route stalled in the spine's centre (3,451 markers after 13 iterations; 12,061 after 5 on the latest build). The global route now takes the detailed router's measured capacities (`flow/top/routing.tcl`); on the same build the first route fell to 29,708, 6,733, 5,327, 718 and 361 markers after iterations 0 to 4 and to 149 after 15, all on the request and operand port nets over the south partitions (the south pin row, V6 cut spacing, the partition grid's M7 strap ends). The grid's lowest M6 strap pair (y 0.37 to 1.04 um) lies over the partitions' own M6 along their edges (34 shorts in sign-off) and is where the south pin row's markers sit: the grid stage must keep the top's M6 straps over a partition on its free tracks (not yet changed). The wire grew 11% and the first route's detours cost setup (-151.2 ps before the global route's repair, -36.8 ps after it, 316 slew pins) (`runs/top_closure.rst`, section Global route at the detailed router's capacities).
+- Top timing and electrical on that first route after the flavour-swap repair: setup -93.5 ps (`func`) and -92.2 ps (`bist`) at SS into u_req_buffer.slot0_op[62] from the port req_op[62], hold -24.7 ps (`func`, FF, 83 endpoints) and -19.3 ps (`bist`, FF), 717 slew pins (worst 791 ps), clock slew 85 ps at TT on 16 return-merge clock pins, 1 LVS short. Port skew and the synchroniser at the end of chain 20 pass now, and their rows are gone. `levels` still counts the partition as changed since the top's last recorded run.
+- Top repair with new cells (`flow/top/eco.tcl`, new): the partition's sequence on the top, from the global route's database with the first route's extraction (the detailed route stage puts the partitions' M6 bands on their master, where a box can't be removed again, and the global router would take them as one block over the whole partition, as a first attempt showed: 20,000 congested gcells in its report against 259 from the global route database): a new global route with an M6 keep-out over the south pin row, slew, setup and hold repair in every mode, legalization of the changed cells, then the second detailed route on the first global route's guides for unchanged nets, which is the route of record. A flavour-swap stage (`flow/top/tune.tcl`) follows. On its first run the repair found 848 slew misses (897 buffers in 847 nets) and 365 hold endpoints in `func`, and legalized 1,495 new or resized cells; its second route and what follows had not finished when this was written.
 - IR drop: the partition meets its share in the recorded run (0.519%); the top meets it on VDD and misses on VSS (2.175%) on the unfinished route.
 - Flat timing across both netlists (`make flat-timing`, each partition copy with its own SPEF) on the unfinished route: `func` setup -37.1 ps at SS (TNS -184.2 ps), hold -9.6 ps SS and -15.3 ps FF; `bist` setup -52.9 ps; shift and `bist` hold -57.7 ps at FF. FAIL, but it now agrees with the top's own figures (-40.0 ps), where the first pass read -396.2 ps against -176.1 on an unbuffered broadcast whose slew lay outside the partition's tables.
 - `make signoff` has not run from a clean checkout, and release 1.0 is not made. The partition alone took about 3 h 40 min to its GDS on the present machine (global route 36 min, detailed route 75 min, repair with its second route 92 min, tune 3 min, final 3 min, with shared cores), and the top's detailed route and repair are not yet measured, so the run does not yet fit the five hours aimed at.
