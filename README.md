@@ -32,11 +32,11 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Power | (estimate) | partition 54.95 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW with the four partitions at 55.45 mW each (369.6 mW in the first pass) in the workload's peak window | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) |
 | Scan shift | every chain shifts | partition 10 chains PASS on the final netlist of record (zero delay); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at ff0ab2c); top at 7f35227 |
 | Bench, gate-level, mutants, coverage | all pass, 85% / 70% mutants, 90% coverage | PASS at both levels (gatesim 22 of 22 on final netlists, coverage 100%) | both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks; no pending row); top **FAIL** (17 checks pass on the first route at the measured capacities; crossings and clocks fail on pending rows that this run found met, and on clock slew; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at ff0ab2c), top at fafc216 (not recorded) and 4fb305d |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks; no pending row); top **FAIL** (19 checks pass on the first route at the measured capacities; crossings and clocks fail on pending rows that this run found met, and on clock slew; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at ff0ab2c), top at fafc216 (not recorded) and 4fb305d |
 
 ## Status
 
-Malchin-LDS is **not signed off**: the partition is, the top is not. The partition built from the committed scripts on the present machine (repair and later stages from the scripts at ff0ab2c, sign-off recorded) gives **SIGNOFF PASS** with 28 checks passed and no pending row: setup +5.66 ps at SS (+67.9 TT, +97.3 FF) in `func` and `bist`, hold +4.5 ps at FF, 0 slew pins, port skew 36.1 ps, 0 router markers, LVS and DRC pass, IR 0.519% against 0.6%, 54.95 mW. The repair on the routed database now also gives registers that its data-path repair leaves short of the margin a capture-clock buffer where their launch paths and hold allow it, and nets left over the slew limit a repeater (`runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 17 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS, 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is, the top is not. The partition built from the committed scripts on the present machine (repair and later stages from the scripts at ff0ab2c, sign-off recorded) gives **SIGNOFF PASS** with 28 checks passed and no pending row: setup +5.66 ps at SS (+67.9 TT, +97.3 FF) in `func` and `bist`, hold +4.5 ps at FF, 0 slew pins, port skew 36.1 ps, 0 router markers, LVS and DRC pass, IR 0.519% against 0.6%, 54.95 mW. The repair on the routed database now also gives registers that its data-path repair leaves short of the margin a capture-clock buffer where their launch paths and hold allow it, and nets left over the slew limit a repeater (`runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 19 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS, 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
