@@ -77,7 +77,7 @@ Done in the closure round, and measured at the stage named:
 Open (each miss of the recorded runs has a row in `signoff/pending`):
 - Top routing: at full layer capacity the global route showed no overflow in the spine while its guides filled nine tenths of M2 and M4 there, and the detailed route stalled in the spine's centre (3,451 markers after 13 iterations; 12,061 after 5 on the latest build). The global route now takes the detailed router's measured capacities (`flow/top/routing.tcl`); on the same build the first route fell to 29,708, 6,733, 5,327, 718 and 361 markers after iterations 0 to 4 and to 149 after 15, all on the request and operand port nets over the south partitions (the south pin row, V6 cut spacing, the partition grid's M7 strap ends). The grid's lowest M6 strap pair (y 0.37 to 1.04 um) lies over the partitions' own M6 along their edges (34 shorts in sign-off) and is where the south pin row's markers sit: the grid stage must keep the top's M6 straps over a partition on its free tracks (not yet changed). The wire grew 11% and the first route's detours cost setup (-151.2 ps before the global route's repair, -36.8 ps after it, 316 slew pins) (`runs/top_closure.rst`, section Global route at the detailed router's capacities).
 - Top timing and electrical on that first route after the flavour-swap repair: setup -93.5 ps (`func`) and -92.2 ps (`bist`) at SS into u_req_buffer.slot0_op[62] from the port req_op[62], hold -24.7 ps (`func`, FF, 83 endpoints) and -19.3 ps (`bist`, FF), 717 slew pins (worst 791 ps), clock slew 85 ps at TT on 16 return-merge clock pins, 1 LVS short. Port skew and the synchroniser at the end of chain 20 pass now, and their rows are gone. `levels` still counts the partition as changed since the top's last recorded run.
-- Top repair with new cells (`flow/top/eco.tcl`, new): the partition's sequence on the top, from the global route's database with the first route's extraction (the detailed route stage puts the partitions' M6 bands on their master, where a box can't be removed again, and the global router would take them as one block over the whole partition, as a first attempt showed: 20,000 congested gcells in its report against 259 from the global route database): a new global route with an M6 keep-out over the south pin row, slew, setup and hold repair in every mode, legalization of the changed cells, then the second detailed route on the first global route's guides for unchanged nets, which is the route of record. A flavour-swap stage (`flow/top/tune.tcl`) follows. On its first run the repair found 848 slew misses (897 buffers in 847 nets) and 365 hold endpoints in `func`, and legalized 1,495 new or resized cells; its second route and what follows had not finished when this was written.
+- Top repair with new cells (`flow/top/eco.tcl`, new): the partition's sequence on the top, from the global route's database with the first route's extraction (the detailed route stage puts the partitions' M6 bands on their master, where a box can't be removed again, and the global router would take them as one block over the whole partition, as a first attempt showed: 20,000 congested gcells in its report against 259 from the global route database): a new global route with an M6 keep-out over the south pin row, slew, setup and hold repair in every mode, legalization of the changed cells, then the second detailed route on the first global route's guides for unchanged nets, which is the route of record. A flavour-swap stage (`flow/top/tune.tcl`) follows. On its first run the repair found 848 slew misses (897 buffers in 847 nets) and 365 hold endpoints in `func`, legalized 1,495 new or resized cells and lost its setup gain on the new global route (+15.4 ps at the resizer's estimate, -119.6 ps after); its second route fell to 133 markers after iteration 12 and stopped falling, all on the port nets over the south partitions (V6 cut spacing, M7 spacing to the partition grid's M7 straps at the south edge, M6 shorts), and was stopped by hand without a database. The next build has to move the south pins a V6 enclosure further from the M7 strap columns and keep the top's M6 straps over the partitions on their free tracks (floorplan and grid stages); tune, final and sign-off have not run on a second route.
 - IR drop: the partition meets its share in the recorded run (0.519%); the top meets it on VDD and misses on VSS (2.175%) on the unfinished route.
 - Flat timing across both netlists (`make flat-timing`, each partition copy with its own SPEF) on the unfinished route: `func` setup -37.1 ps at SS (TNS -184.2 ps), hold -9.6 ps SS and -15.3 ps FF; `bist` setup -52.9 ps; shift and `bist` hold -57.7 ps at FF. FAIL, but it now agrees with the top's own figures (-40.0 ps), where the first pass read -396.2 ps against -176.1 on an unbuffered broadcast whose slew lay outside the partition's tables.
 - `make signoff` has not run from a clean checkout, and release 1.0 is not made. The partition alone took about 3 h 40 min to its GDS on the present machine (global route 36 min, detailed route 75 min, repair with its second route 92 min, tune 3 min, final 3 min, with shared cores), and the top's detailed route and repair are not yet measured, so the run does not yet fit the five hours aimed at.
