@@ -97,7 +97,9 @@ Clocks and resets
        at the south end of the centre channel. Setup uncertainty 30 ps and hold
        8 ps are already in the sign-off.
    * - ``ring_clk``
-     - 100 MHz, asynchronous to ``core_clk``, on the west edge.
+     - 100 MHz, asynchronous to ``core_clk``, on the west edge. It may be stopped
+       between ring operations. A capture then sees current status once the clock
+       has run for more than four cycles.
    * - ``core_rst_n``
      - asynchronous, active low, held for at least 8 core cycles with
        ``core_clk`` running. Enters beside ``core_clk``.
@@ -182,7 +184,8 @@ BIST procedure
 #. Set ``bist_run`` by a configuration write, keeping the other control fields.
    The engine stops taking requests, discards what has not started, and empties
    both queues.
-#. Capture and read the ring until BIST done is 1, about 3,000 core cycles later.
+#. Capture and read the ring until BIST done is 1, no later than 3,000 core
+   cycles after the core sees ``bist_run`` rise.
 #. Read the fail bits, one for each of the 16 queue macros in the top segment and
    one for each bank in each partition segment.
 #. Clear ``bist_run`` by a configuration write. The engine returns to functional

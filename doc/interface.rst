@@ -275,7 +275,8 @@ instruction with no active lanes takes one empty pass.
 With ``LDS_ATOMIC_UNITS`` = 4, the value built, banks 2j and 2j+1
 share one atomic unit. When both banks of a pair would grant an atomic in one
 pass, only the one whose lane comes first in priority order does, and the other
-grants nothing in that pass. This changes timing only.
+grants nothing in that pass. This changes timing only. With ``LDS_ATOMIC_UNITS``
+= 8 every bank has its own unit and no pair rule applies.
 
 An instruction starts at the first edge at which all of these hold:
 
@@ -589,7 +590,7 @@ again. Both resets are applied at power-on.
      - ``req_ready`` falls at R+2 and rises at H+2, so the first beat can be
        accepted at H+3. Pops at R+2 to H+1 are ignored. ``opa_valid``,
        ``opb_valid`` and both counts are 0 from R+2.
-     - Shift, capture and update at edges R+2 to H+2 have no defined effect.
+     - Shift, capture and update must be low at edges R+2 to H+2.
        From H+3 the ring works normally, with every position at its reset
        value.
    * - state lost
@@ -601,17 +602,21 @@ again. Both resets are applied at power-on.
        instructions
      - memory, queues and traffic in flight
    * - configuration
-     - reloaded from the ring before the first instruction starts
+     - reloaded from the ring by edge H+4, so a beat accepted at H+3 starts at
+       H+5 with the ring's values
      - the core follows the reset values within 5 core cycles after ring edge H+2.
        Instructions that start from ring edge R+2 until then may use the old or
        the reset values.
    * - BIST
      - a running BIST is abandoned and does not restart until ``bist_run`` is
        cleared and set again
-     - a running BIST is abandoned, since ``bist_run`` returns to 0
+     - a running BIST is abandoned, since ``bist_run`` returns to 0. The core
+       leaves BIST as after a clearing update at ring edge R+2, so ``req_ready``
+       rises within 8 core cycles after it.
 
-Beats accepted up to edge R+2 of a core reset are discarded. A discarded
-instruction may have taken effect on some of its lanes. On each bank, the
+Instructions accepted up to edge R+2 of a core reset and not committed by it
+are discarded. An instruction without a return counts as committed 7 edges
+after its last pass. A discarded instruction may have taken effect on some of its lanes. On each bank, the
 accesses that took effect are the first ones in that bank's order. A testbench
 can treat every word that a discarded instruction could write as unknown until
 it is written again. An instruction is known to be complete once it, or any
@@ -622,11 +627,15 @@ Memory BIST
 
 BIST is entered by setting ``bist_run`` through a ring update. The core sees the
 synchronized ``bist_run`` rise at edge B, within 5 core cycles after the update
-edge, and acts on it only outside core reset:
+edge, and acts on it only outside core reset. A rise seen at edges R+2 to H+1
+of a core reset is dropped, and BIST starts only after ``bist_run`` is cleared
+and set again. Outside core reset:
 
 - ``req_ready`` falls at B+1 and stays low until BIST is left;
-- instructions not yet started are discarded, and the started one finishes;
-- pops from edge B on are ignored and set no underflow flag;
+- instructions not yet started are discarded, and the started one finishes.
+  The oldest waiting instruction can still start at edge B, and then finishes;
+- pops from edge B up to the edge before ``req_ready`` rises again are ignored
+  and set no underflow flag;
 - both queues are emptied, so both counts are 0 no later than 48 core cycles
   after the update edge;
 - March C- then runs at speed on all 48 macros in parallel, the top's engine on
@@ -637,8 +646,8 @@ inverted data under a partial mask and then under the complementary mask, and
 checks that only enabled bits changed. A run clears every fail bit at its start.
 A macro's fail bit is set when any read differs from the expected word, and the
 partition's or queue engine's done rises when its run is complete. The top's
-BIST done is high when the queue engine and all four partitions are done. A run
-takes about 3,000 core cycles.
+BIST done is high when the queue engine and all four partitions are done. BIST
+done rises no later than 3,000 core cycles after edge B.
 
 BIST is left by clearing ``bist_run`` through a ring update, whether or not the
 run is done. ``req_ready`` rises within 8 core cycles after that update edge, the

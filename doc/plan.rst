@@ -36,7 +36,7 @@ Levels and names
 
 Partition p holds banks 8p to 8p+7. The partition is instantiated with no
 parameter override, so every shared size sits in ``rtl/lds_params.vh``. The
-number of atomic units per partition, ``LDS_ATOMIC_UNITS``, may be 4 to 8. We
+number of atomic units per partition, ``LDS_ATOMIC_UNITS``, is 4 or 8. We
 build 4, set from the first synthesis (see the size section), so banks 2j and
 2j+1 share a unit. A bank takes at most one atomic every two cycles, so the peak
 is 16 atomics a cycle with either 4 or 8 units. It needs every pair's atomics to
