@@ -144,11 +144,14 @@ puts "queue macros at y $queue_bottom um, slot $slot_width um"
 # The power grid stage lays an M7 strap over each column of the partition's M6 supply pins, from 0.57 um above the
 # die edge across the partition. A south pin below a strap has to jog sideways under it, where the partition leaves
 # only one M6 track in three, and in the first global route 240 of the 2,392 south pins stood so. Those columns,
-# widened by the M7 spacing, are kept free of pins.
+# widened by the strap's own M7 spacing, are kept free of pins. The strap is a wide wire (0.072 um to any neighbour
+# against 0.032 between minimum wires), and a pin wire at the minimum spacing broke it once its V6 dropped beside
+# the strap.
 proc strap_columns {} {
     set master [[ord::get_db] findMaster $::partition_master]
-    set keep [expr {$::m7_strap_width / 2 + [microns [[[ord::get_db_tech] findLayer M7] getSpacing]] \
-        + [microns [[[ord::get_db_tech] findLayer M7] getWidth]] / 2}]
+    set m7 [[ord::get_db_tech] findLayer M7]
+    set keep [expr {$::m7_strap_width / 2 + [microns [$m7 getSpacing [dbu $::m7_strap_width] 0]] \
+        + [microns [$m7 getWidth]] / 2}]
     set columns {}
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ni {POWER GROUND}} continue

@@ -121,7 +121,20 @@ add_pdn_stripe -grid partition -layer M7 -width $m7_strap_width \
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid partition -layers {M7 M8}
 
+# The top's M6 straps stop at the partitions. The partition's own M6 fills its tracks in bands two tracks tall, and
+# no 0.288 um strap fits between them, so the grid's M6 is held off by an obstruction while pdngen runs. The M7 straps
+# still land on every M6 supply pin.
+set partition_m6_keep_out {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $partition} continue
+    set box [$inst getBBox]
+    lappend partition_m6_keep_out [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M6] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
 pdngen
+
+foreach obstruction $partition_m6_keep_out { odb::dbObstruction_destroy $obstruction }
 
 # pdngen makes one pin of each net from all its rails and straps that reach the die edge, on every layer. Supply
 # enters only at the bumps, so the pin is made again from its M9 shapes alone.

@@ -15,13 +15,13 @@ proc set_top_routing_capacity {} {
 }
 
 # SOUTH PIN ROW
-# The request and operand ports are M7 pins 0.5 um deep on the die's south edge, under the grid's lowest M6 strap
-# pair (VDD 0.369-0.657 um, VSS 0.753-1.041 um), which runs over the whole width. The strap edges lie 1 nm off the M6
-# track grid: after 15 iterations the first route's last 151 markers were all here but a few, M6 shorts of 1 nm
-# between the straps' upper edges and the M6 landing of a V6 on the tracks just above (0.704 and 1.088 um), and V6
-# cut spacing against the strap vias; the router made the same moves in every iteration. An M6 obstruction over the
-# die's width from its edge to three M6 pitches above the lowest pair keeps the router's V6 landings off those
-# tracks, so the port nets drop to M6 only above it.
+# The request and operand ports are M7 pins 0.5 um deep on the die's south edge. The grid's lowest M6 strap pair
+# (VDD 0.369-0.657 um, VSS 0.753-1.041 um) lies in the centre channel beside the clock and reset pins, and its edges
+# lie 1 nm off the M6 track grid. When the pair still ran over the whole width, the first route's last markers were
+# M6 shorts of 1 nm between the straps' upper edges and the M6 landing of a V6 on the tracks just above (0.704 and
+# 1.088 um), and the router made the same moves in every iteration. An M6 obstruction over the die's width from its
+# edge to three M6 pitches above the lowest pair keeps V6 landings out of the pin row, so the port nets drop to M6
+# only above it.
 proc south_pin_keep_out {} {
     set block [ord::get_db_block]
     set m6 [[ord::get_db_tech] findLayer M6]
