@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF := signoff
 
-.PHONY: all help check model bench bench-partition xcheck supply-check signoff clean
+.PHONY: all help check model bench bench-partition xcheck reload-check supply-check signoff clean
 
 all: views
 
@@ -29,6 +29,9 @@ bench-partition:
 
 xcheck:
 	tests/xcheck/run.sh $(BUILD)/xcheck
+
+reload-check:
+	tests/reload/run.sh $(BUILD)/reload
 
 # SUPPLY PINS AND GRID OF THE PLACED PARTITION
 supply-check: $(BUILD)/partition/3_place.odb

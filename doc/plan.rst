@@ -124,13 +124,26 @@ synchronous resets. Only control state is reset. Wide data registers are not,
 because their contents are qualified by reset valids.
 
 The core and ring domains meet in a few places only. The priority mode, the
-watermarks and the underflow clear bits cross as held ring-domain words, qualified
-by an update toggle that crosses through ``lds_sync``. ``bist_run`` crosses as its
-own synchronized level, the synchronized ring reset tells the core to reload its
-configuration, and every status bit returns through ``lds_sync``. The held words
-change only at the update edge, and the core looks at them no earlier than two
-core edges later, so we bound those paths with ``set_max_delay
--ignore_clock_latency`` of one core period and ``set_false_path -hold``.
+watermarks and the underflow clear bits cross as held ring-domain words. They
+change at an update edge, where the update toggle flips, and at the ring edge that
+applies a ring reset, where the registered ring reset that the partitions take
+falls. The toggle and that reset both cross through ``lds_sync``. ``bist_run``
+crosses as its own synchronized level, and every status bit returns through
+``lds_sync``.
+
+The core loads its working configuration from the held words in three cases.
+
+- At every core edge up to H+1 of a core reset. These loads are not qualified, so
+  one of them may take a held word while it changes.
+- At the core edge after the synchronized update toggle changes.
+- At the core edge after the synchronized ring reset falls or rises.
+
+Every change of a held word comes with a flip of the toggle or a fall of that
+ring reset. A change near an unqualified load is therefore followed by a qualified
+reload by edge H+4, before the first instruction can start at H+5. A qualified
+load comes more than one core period after the change it follows, so we bound the
+paths from the held words with ``set_max_delay -ignore_clock_latency`` of one core
+period and ``set_false_path -hold``.
 
 Pipeline
 --------
@@ -922,7 +935,10 @@ other than the RTL's authors, with its own reference model. It has ten runs:
    * - ``resets``
      - each reset alone in mid-traffic after an odd and an even number of
        updates, with and without BIST, an access in the first cycle after each,
-       and 16 colliding stores after a core reset with mode 1 in the ring
+       16 colliding stores after a core reset with mode 1 in the ring, and a core
+       reset with the held ring words changing just before each of edges H to
+       H+3, through an update from mode 0 to mode 3 and through a ring reset
+       (also run alone as ``reset_reload``)
    * - ``ring``
      - updates in mid-traffic, read-back, the underflow clear rule
    * - ``bist``
@@ -940,8 +956,11 @@ other than the RTL's authors, with its own reference model. It has ten runs:
 
 Beyond the testbench, our own scripts run a scan shift simulation through every
 chain, a short four-state simulation in which no control output is unknown after
-reset, flat timing across the hierarchy, the IR sum at every partition, the SLVT
-share and the floorplan and scan targets. The sign-off command covers the rest at
+reset, the ``reset_reload`` run with a monitor of the ring head's configuration
+loads, flat timing across the hierarchy, the IR sum at every partition, the SLVT
+share and the floorplan and scan targets. The monitor reads signals inside the
+design, which the sign-off bench may not, and judges every load against the
+latest resolution of its synchronizer. The sign-off command covers the rest at
 both levels.
 
 RTL freeze

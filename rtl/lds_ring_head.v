@@ -2,6 +2,7 @@
 module lds_ring_head (
     input  wire        ring_clk,
     input  wire        ring_rst_n,
+    input  wire        ring_late_rst_n,      // ring_rst_n one ring edge later
     input  wire        core_clk,
     input  wire        core_rst_n,
 
@@ -96,10 +97,13 @@ lds_sync u_toggle_sync (
     .data_out (toggle_sync)
 );
 
+// The late copy of the ring reset falls at the ring edge that resets the held
+// words, so its synchronized fall follows that change as the toggle follows an
+// update.
 lds_sync u_ring_live_sync (
     .clk      (core_clk),
     .rst_n    (1'b1),
-    .data_in  (ring_rst_n),
+    .data_in  (ring_late_rst_n),
     .data_out (ring_live_sync)
 );
 
@@ -119,12 +123,14 @@ always @(posedge core_clk) begin
 end
 
 wire update = (toggle_sync != toggle_seen);
-wire ring_restart = ring_live_sync && !ring_live_seen;
-wire reload = !config_loaded || update || ring_restart;
+wire ring_reset_change = (ring_live_sync != ring_live_seen);
+wire reload = !core_rst_n || update || ring_reset_change;
 
 // WORKING CONFIGURATION
-// The held words are stable whenever reload is high, because they change only
-// at an update or a ring reset and reload follows both through a synchronizer.
+// Loads in core reset end at edge H+1 and are not qualified, so one of them may
+// take a held word as it changes. That change comes with a flip of the toggle or a
+// fall of the late ring reset, whose reload follows by edge H+4, before the first
+// start at H+5.
 always @(posedge core_clk) begin
     if (!core_rst_n) begin
         config_loaded <= 1'b0;

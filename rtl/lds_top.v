@@ -74,6 +74,7 @@ wire [15:0] bist_fail;
 lds_ring_head u_ring_head (
     .ring_clk        (ring_clk),
     .ring_rst_n      (ring_reset_n),
+    .ring_late_rst_n (partition_ring_rst_n),
     .core_clk        (core_clk),
     .core_rst_n      (core_reset_n),
     .ring_shift      (ring_shift),

@@ -8,7 +8,8 @@ log=build/ci
 # FUNCTION STREAMS
 top_function_stream() {
     signoff run signoff/lds_top.toml --only lock,design,bench,coverage,mutants -j 2 --out build/signoff/ci_top_function &&
-    make xcheck
+    make xcheck &&
+    make reload-check
 }
 
 partition_function_stream() {

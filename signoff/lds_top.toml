@@ -90,10 +90,10 @@ reason = "asynchronous ring reset from a pin, into its two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bist_control.bist_done", "u_queue_bist.fail", "u_ring_head.bist_run_held", "u_ring_head.underflow_a", "u_ring_head.underflow_b", "u_ring_head.update_toggle", "u_ring_reset.u_sync.stable"]
-reason = "BIST status, underflow flags and the ring reset cross to the other clock through two-flop synchronizers; bist_run and the update toggle cross as levels"
+from = ["u_bist_control.bist_done", "u_queue_bist.fail", "u_ring_head.bist_run_held", "u_ring_head.underflow_a", "u_ring_head.underflow_b", "u_ring_head.update_toggle", "u_ring_reset.partition_rst_n"]
+reason = "BIST status, underflow flags and the partitions' copy of the ring reset cross to the other clock through two-flop synchronizers; bist_run and the update toggle cross as levels"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring_head.mode_held", "u_ring_head.watermark_a_held", "u_ring_head.watermark_b_held", "u_ring_head.clear_held"]
-reason = "held ring words, loaded into the core only after the synchronized update toggle has changed"
+reason = "held ring words, loaded in core reset up to edge H+1 and otherwise only after the synchronized update toggle or ring reset has changed. A change near a load in reset is followed by such a reload by edge H+4, before the first start"

@@ -147,7 +147,7 @@ module lds_tb;
     end
   endtask
 
-  // The longest run ends near 20 us of simulated time.
+  // The longest run ends near 41 us of simulated time.
   initial begin
     #60us;
     $display("ERROR watchdog expired in [%s] at cycle %0d", test_name, cycle);
@@ -991,20 +991,23 @@ module lds_tb;
     if (check) begin
       check_chain(chain_read);
     end
-    // The core takes bist_run within 5 core cycles of the update edge, so checks that
-    // depend on it change at that edge.
-    if (update) begin
-      if (word[POS_BIST] && !ring_bist) checking = 1'b0;
-      if (!word[POS_BIST] && ring_bist) in_bist = 1'b0;
-      ring_update = 1'b1;
-      if (trace) $display("ring update at cycle %0d: %h", cycle, word[POS_BIST:0]);
-      @(negedge ring_clk);
-      ring_update = 1'b0;
-      ring_mode = word[POS_MODE +: 2];
-      ring_wm[0] = word[POS_WM_A +: 7];
-      ring_wm[1] = word[POS_WM_B +: 7];
-      ring_bist = word[POS_BIST];
-    end
+    if (update) ring_apply(word);
+  endtask
+
+  // Update at the next ring edge, called at a falling edge with word in the chain. The
+  // core takes bist_run within 5 core cycles of the update edge, so checks that depend
+  // on it change at that edge.
+  task automatic ring_apply(input logic [CHAIN-1:0] word);
+    if (word[POS_BIST] && !ring_bist) checking = 1'b0;
+    if (!word[POS_BIST] && ring_bist) in_bist = 1'b0;
+    ring_update = 1'b1;
+    if (trace) $display("ring update at cycle %0d: %h", cycle, word[POS_BIST:0]);
+    @(negedge ring_clk);
+    ring_update = 1'b0;
+    ring_mode = word[POS_MODE +: 2];
+    ring_wm[0] = word[POS_WM_A +: 7];
+    ring_wm[1] = word[POS_WM_B +: 7];
+    ring_bist = word[POS_BIST];
   endtask
 
   task automatic ring_read();
@@ -1400,6 +1403,7 @@ module lds_tb;
       "queues": test_queues();
       "watermark": test_watermark();
       "resets": test_resets();
+      "reset_reload": reset_reload();
       "ring": test_ring();
       "bist": test_bist();
       "bist_fault": test_bist_fault();

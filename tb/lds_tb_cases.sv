@@ -305,3 +305,103 @@
     ring_write(0, 64, 64, 1'b0, 1'b0, 1'b0);
     settle();
   endtask
+
+  // ==========================================================================
+  // RING CHANGES AT THE END OF A CORE RESET
+  // ==========================================================================
+
+  // A core reset of 8 cycles with the held ring words changing 0.2 ns before edge
+  // H+offset, through an update from mode 0 to mode 3 or through a ring reset from
+  // mode 3 and watermark A of 40. Sixteen STOREs to word 0, lane i storing i, wait on
+  // the link from the release, so they are accepted at H+3 and start at H+5. Old and
+  // new values both serve lane 15 last, while a mix of the two modes' bits (mode 1)
+  // would serve lane 0 last.
+  task automatic ring_change_in_reset(input int offset, input bit by_ring_reset);
+    instr_t       ins;
+    logic [511:0] expected;
+    real          change_time;
+    real          next_edge;
+    real          release_time;
+    int           release_edge;
+    int           index;
+    string        label;
+
+    label = $sformatf("%s before H+%0d", by_ring_reset ? "ring reset" : "update", offset);
+    pop_policy[0] = 0;
+    pop_policy[1] = 0;
+    if (by_ring_reset) begin
+      ring_write(3, 64, 64, 1'b0, 1'b0, 1'b0);
+      ring_write(3, 40, 64, 1'b0, 1'b0, 1'b0);
+      settle();
+      wait_ring(1);
+    end else begin
+      ring_write(0, 64, 64, 1'b0, 1'b0, 1'b0);
+      settle();
+      ring_transfer(tools::chain_word(3, 64, 64, 1'b0, 1'b0, 1'b0), 1'b1, 1'b0, 1'b1);
+    end
+
+    // The held words change at the fourth rising ring edge from here, which is R+2 of
+    // a ring reset set at the next falling edge, or the update edge of an update set at
+    // the third.
+    change_time = $realtime + 35.0;
+    next_edge = ($floor(change_time / core_period - 0.5) + 1.5) * core_period;
+    ins = tools::blank(0, 1'b0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      ins = tools::set_lane(ins, lane, STORE, 16'd0, 32'(lane), 32'd0);
+    end
+    after_reset.push_back(ins);
+    after_reset.push_back(one_lane(0, 1'b1, 0, LOAD, 16'd0, 32'd0));
+    index = accept_edges.size();
+    fork
+      begin
+        if (by_ring_reset) begin
+          ring_reset(8);
+        end else begin
+          wait_ring(3);
+          ring_apply(tools::chain_word(3, 64, 64, 1'b0, 1'b0, 1'b0));
+        end
+      end
+      begin
+        #(next_edge - (offset + 9.75) * core_period - $realtime);
+        core_reset(8);
+        release_edge = cycle - 2;
+      end
+      begin
+        @(posedge core_rst_n);
+        release_time = $realtime;
+      end
+    join
+    if (trace) $display("%s: change at %0.1f ns, H at %0.1f ns", label, change_time, release_time + core_period / 2.0);
+
+    // Placement and result
+    if (next_edge - change_time >= core_period ||
+        release_time + (offset + 0.5) * core_period - next_edge > 0.001 ||
+        release_time + (offset + 0.5) * core_period - next_edge < -0.001) begin
+      fail($sformatf("%s: the change at %0.1f ns missed edge H+%0d", label, change_time, offset));
+    end
+    drain(200);
+    if (accept_edges.size() <= index || accept_edges[index] != release_edge + 3) begin
+      fail($sformatf("%s: the stores were not accepted at H+3", label));
+    end
+    wait_count(0, 1, 40);
+    expected = '0;
+    expected[31:0] = 32'd15;
+    expect_head(0, expected, label);
+    quiesce();
+  endtask
+
+  // Both forms at edges H to H+3. The ring reset ahead of the second sweep and each
+  // timed one leave the update toggle at 0, and the two updates of each step bring it
+  // back, so only the late ring reset tells the core of the change.
+  task automatic reset_reload();
+    for (int offset = 0; offset < 4; offset++) begin
+      ring_change_in_reset(offset, 1'b0);
+    end
+    ring_reset(8);
+    settle();
+    for (int offset = 0; offset < 4; offset++) begin
+      ring_change_in_reset(offset, 1'b1);
+    end
+    ring_write(0, 64, 64, 1'b0, 1'b0, 1'b0);
+    settle();
+  endtask

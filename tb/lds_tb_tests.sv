@@ -562,6 +562,9 @@
     fill_words(0, 4);
     load_words(0, 4, 0);
     quiesce();
+
+    // Held ring words changing at the end of a core reset
+    reset_reload();
   endtask
 
   // ==========================================================================

@@ -44,7 +44,7 @@ Closed:
 - The self-checking bench with twelve runs. On the current RTL it passes 12 of 12, with 100% line and branch coverage and 29 of 30 mutants (the survivor delays BIST entry after a core reset by a timing that the specification leaves free); `signoff run --only lock,design,bench,coverage,mutants` at 3a3d183.
 - The constraints by mode, scan chains, clock trees, power grids and GDS at both levels (first pass), and the hand-off view scripts of both levels with their Liberty-against-layout check.
 
-These pass on every landing through `make check`: lock, design, bench, coverage and mutants at both levels, the four-state check, the partition through placement with its early sign-off, floorplan, scan and supply checks, and the top's early sign-off on its netlist.
+These pass on every landing through `make check`: lock, design, bench, coverage and mutants at both levels, the four-state check, the reload check, the partition through placement with its early sign-off, floorplan, scan and supply checks, and the top's early sign-off on its netlist.
 
 Done in the closure round, and measured at the stage named:
 - Partition floorplan: banks 2j and 2j+1 face each other across the channel that holds their atomic unit (DR-20). Global route at the new capacities: 368 overflowed edges, setup -4.7 ps and hold +6.0 ps after repair, against +20.6 ps and 0 overflow at the old, optimistic capacities.
@@ -94,7 +94,7 @@ The tools are those installed on the build machine: `signoff` (the project's sig
 
 | Command | What it does |
 |---|---|
-| `make check` | the test command that CI runs: lock, design, bench and mutants at both levels, the four-state check, the partition through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
+| `make check` | the test command that CI runs: lock, design, bench and mutants at both levels, the four-state check, the reload check, the partition through placement with its early sign-off and floorplan check, and the top's early sign-off on its netlist |
 | `make model` | the two Murphi models and the reference model's self-test (outside CI, about six minutes) |
 | `make partition-all` | the partition from synthesis to GDS and its views for the top (about 3 h 40 min to the GDS at eight threads on the present machine, two detailed routes of it) |
 | `make top` | the top from synthesis to GDS |
