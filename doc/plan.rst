@@ -908,7 +908,7 @@ LOAD or priority mode 1. Words are two bits wide, and the arithmetic of the
 opcodes is checked only in the reference model (``model/lds_ref.py``).
 
 The self-checking testbench is written from Malchin-LDS interface by someone
-other than the RTL's authors, with its own reference model. It has ten runs:
+other than the RTL's authors, with its own reference model. It has twelve runs, ``bist_fault`` three times with a different fault:
 
 .. list-table::
    :header-rows: 1
