@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 BUILD := build
 SIGNOFF := signoff
 
-.PHONY: all help check model bench bench-partition xcheck reload-check supply-check signoff clean
+.PHONY: all help check model bench bench-partition xcheck reload-check read-legs-check supply-check signoff clean
 
 all: views
 
@@ -32,6 +32,15 @@ xcheck:
 
 reload-check:
 	tests/reload/run.sh $(BUILD)/reload
+
+# QUEUE READ LEGS OF THE SYNTHESIZED TOP
+read-legs-check: $(BUILD)/top/1_synth.v
+	for mode in func bist; do \
+		MODE=$$mode NETLIST=$< PARTITION_LIB=$(BUILD)/top/abstract/lds_partition_slow.lib \
+			sta -no_init -exit scripts/check_read_legs.tcl | grep -E "^(func|bist|READ)" > $(BUILD)/top/read_legs_$$mode.txt; \
+		cat $(BUILD)/top/read_legs_$$mode.txt; \
+		grep -qx "READ LEGS PASS $$mode" $(BUILD)/top/read_legs_$$mode.txt || exit 1; \
+	done
 
 # SUPPLY PINS AND GRID OF THE PLACED PARTITION
 supply-check: $(BUILD)/partition/3_place.odb

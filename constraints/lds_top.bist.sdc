@@ -1,6 +1,6 @@
 # MODE
-# The BIST state register is set while the engines run, so the queue macros take the BIST legs of their input muxes
-# at speed. Its flop holds the inverse on QN, which the functional file's case analysis takes from here.
-set bist_run_qn 0
+# The BIST run register is set while the engines run, so the queue macros read through the BIST leg of their read
+# muxes. The functional file leaves out the leg that this mode does not select.
+set read_leg bist
 source constraints/lds_top.func.sdc
-unset bist_run_qn
+unset read_leg

@@ -10,11 +10,6 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # MODE
 # Scan enable is low in functional operation, so the scan inputs of the flops and the clock gates' test enables are off.
 set_case_analysis 0 [get_ports scan_en]
-# The BIST state register is clear in functional operation, so the queue macros take the functional write and read
-# legs of their input muxes. Its flop holds the inverse on QN. The BIST mode sets bist_run_qn to 0 before it reads
-# this file, because the port delays below take their reference register under the mode's case analysis.
-if {![info exists bist_run_qn]} { set bist_run_qn 1 }
-set_case_analysis $bist_run_qn [get_pins u_bist_control.bist_run*/QN]
 
 # PORT ELECTRICAL
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -87,6 +82,24 @@ set_input_delay {*}$ring_outside -min 0 [get_ports -quiet $ring_scan_ports -filt
 set_output_delay {*}$ring_outside -max 5000 [get_ports -quiet $ring_scan_ports -filter "direction == output"]
 set_output_delay {*}$ring_outside -min 0 [get_ports -quiet $ring_scan_ports -filter "direction == output"]
 
+# QUEUE READ LEGS
+# The BIST run register selects each queue macro's read enable and address, either from the pop port and head pointer
+# or from the queue BIST engine's read register and address. A macro's read captures a leg only in a cycle that ends
+# with the register selecting it, and a cycle in which the select changes captures the new leg and the select. So each
+# mode leaves out the leg of the other, which times it under the same constraints, and paths from the run register
+# through the select stay timed in both modes. The read-legs check of make check confirms on the netlist that each
+# mode times its own leg and the select into all 112 read pins and the other leg into none.
+set queue_read_pins [get_pins {u_queue_*.u_ram*.u_macro/ren_in u_queue_*.u_ram*.u_macro/raddr_in*}]
+if {[info exists read_leg] && $read_leg eq "bist"} {
+    # The engine drives the macros' reads while the run register is set, so the pops and head pointers are not
+    # timed into them.
+    set_false_path -from [concat [get_ports {pop_a pop_b}] [get_cells {u_queue_a.head* u_queue_b.head*}]] -to $queue_read_pins
+} else {
+    # The pops and head pointers drive the macros' reads while the run register is clear, so the engine's read
+    # register and address are not timed into them.
+    set_false_path -from [get_cells u_queue_bist.read*] -to $queue_read_pins
+}
+
 # RESETS
 # Both resets are asynchronous and enter through two-flop synchronizers, so they are bounded from the pin instead of timed against a clock.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
@@ -94,7 +107,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ri
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CROSSINGS
-# Held ring words are qualified by a synchronized toggle and status returns through synchronizers, so each crossing needs a bound on its delay rather than a phase relation.
+# A load that may see a held ring word change is followed by a reload after a synchronized toggle or ring reset, and status returns through synchronizers, so each crossing needs a bound on its delay rather than a phase relation.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

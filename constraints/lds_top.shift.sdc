@@ -79,7 +79,7 @@ set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ri
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CROSSINGS
-# Held ring words are qualified by a synchronized toggle and status returns through synchronizers, so each crossing needs a bound on its delay rather than a phase relation.
+# A load that may see a held ring word change is followed by a reload after a synchronized toggle or ring reset, and status returns through synchronizers, so each crossing needs a bound on its delay rather than a phase relation.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # The clocks are asynchronous, so a hold check across them has no meaning.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

@@ -4,7 +4,6 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # MODE
 set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 1 [get_pins u_bist_control.bist_run*/QN]
 
 # PORTS AND DERATES
 # The ports get no driving cell, which the model would count into every arc. No derate is set either, because

@@ -30,7 +30,8 @@ partition_stream() {
 top_stream() {
     mkdir -p build/ci/no_partition &&
     make top-synth TOP_PARTITION_BUILD=build/ci/no_partition &&
-    signoff run signoff/lds_top.toml --early build/top/1_synth.v -j 4 --out build/signoff/ci_top_early
+    signoff run signoff/lds_top.toml --early build/top/1_synth.v -j 4 --out build/signoff/ci_top_early &&
+    make read-legs-check
 }
 
 top_function_stream >"$log/top_function.log" 2>&1 &

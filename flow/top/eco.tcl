@@ -56,11 +56,9 @@ est::set_parasitics_src detailed_routing
 
 # REPAIR
 # Slew and load, then setup in func and in the self-test, then hold in every mode (the queue macros' clock pins with
-# their guard, see repair_hold_modes). The BIST run level's tree is freed for slew as in the earlier stages.
+# their guard, see repair_hold_modes).
 global_route -start_incremental -allow_congestion
-unset_case_analysis [get_pins u_bist_control.bist_run*/QN]
 repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
-read_constraints func
 repair_setup_modes $repair_setup_margin
 repair_hold_modes
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/10_eco_electrical_repaired.rpt

@@ -56,22 +56,22 @@ proc partition_m6_bands {} {
 
 # The flow repairs with scan enable free, so that the enable's own tree and the shift paths are repaired too. Their
 # timing belongs to shift mode, where sign-off judges it, so here the enable is only held to slew and load.
+# Each at-speed mode leaves out one leg of the queue macros' read muxes. read_sdc adds to the exceptions already read,
+# so the earlier mode's exclusion is removed first, or the self-test read after func would time neither leg.
 proc read_constraints {mode} {
+    unset_path_exceptions -to [get_pins {u_queue_*.u_ram*.u_macro/ren_in u_queue_*.u_ram*.u_macro/raddr_in*}]
     read_sdc $::constraints_dir/$::design.$mode.sdc
     unset_case_analysis [get_ports $::scan_enable_port]
     set_false_path -from [get_ports $::scan_enable_port]
 }
 
-# The BIST run level is held by case analysis in every mode, which leaves its fanout tree (1.2 ns of slew at global
-# route) out of repair_design. It is freed while slew and load are repaired.
+# Slew, capacitance and fanout
 proc repair_electrical {} {
-    unset_case_analysis [get_pins u_bist_control.bist_run*/QN]
     repair_design
-    read_constraints func
 }
 
-# Setup is repaired in func and then in the self-test, whose BIST write-data paths func never times. The session
-# ends in func.
+# Setup is repaired in func and then in the self-test, whose BIST read legs into the queue macros func leaves out.
+# The session ends in func.
 proc repair_setup_modes {margin args} {
     foreach mode {func bist} {
         read_constraints $mode

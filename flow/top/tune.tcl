@@ -24,7 +24,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 
 # FLAVOUR SWAPS
 # The second route (eco.tcl) is final, so every move here keeps the cell's footprint and changes no wire. Setup
-# first, in func and in the self-test, whose BIST write-data paths func does not time; then the port registers'
+# first, in func and in the self-test, whose BIST read legs into the queue macros func leaves out; then the port registers'
 # clocks; then hold, by slower flavours on the failing paths, as long as setup keeps its floor. What needs new cells
 # is reported and stays open.
 set swapped 0
