@@ -24,7 +24,7 @@ PARTITION_GDS_EMPTY := fakeram7_256x32
 # The stages read the mode constraints; the views constraints only the timing views.
 PARTITION_SDC := $(filter-out %.views.sdc,$(wildcard constraints/lds_partition.*.sdc))
 
-.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-eco partition-tune partition-final \
+.PHONY: partition-synth partition-floorplan partition-place partition-cts partition-route partition-eco partition-tune partition-patch partition-final \
 	partition-views partition-pictures partition-all partition-report partition-report-final partition-floorplan-check floorplan-check
 
 partition-synth: $(PARTITION_BUILD)/1_synth.v
@@ -34,6 +34,7 @@ partition-cts: $(PARTITION_BUILD)/4_cts.odb
 partition-route: $(PARTITION_BUILD)/5_2_route.odb
 partition-eco: $(PARTITION_BUILD)/5_3_eco.odb
 partition-tune: $(PARTITION_BUILD)/5_4_tune.odb
+partition-patch: $(PARTITION_BUILD)/5_5_patch.odb
 partition-final: $(PARTITION_BUILD)/6_final.gds
 partition-views: $(PARTITION_VIEWS)/lds_partition.lef $(PARTITION_LIBS)
 partition-pictures: $(PARTITION_BUILD)/lds_partition_congestion.png $(PARTITION_BUILD)/lds_partition_layout.png
@@ -92,8 +93,13 @@ $(PARTITION_BUILD)/5_4_tune.odb: $(PARTITION_BUILD)/5_3_eco.odb flow/partition/t
 		flow/common/extract.tcl flow/partition/timing.tcl flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
 	$(PARTITION_STAGE) flow/partition/tune.tcl
 
+# REPEATERS ON THE SWAPPED ROUTE
+$(PARTITION_BUILD)/5_5_patch.odb: $(PARTITION_BUILD)/5_4_tune.odb flow/partition/patch.tcl flow/common/eco.tcl \
+		flow/common/eco_buffers.tcl flow/partition/timing.tcl flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
+	$(PARTITION_STAGE) flow/partition/patch.tcl
+
 # FILL AND LAYOUT
-$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_4_tune.odb flow/partition/final.tcl flow/partition/timing.tcl \
+$(PARTITION_BUILD)/6_final.odb: $(PARTITION_BUILD)/5_5_patch.odb flow/partition/final.tcl flow/partition/timing.tcl \
 		flow/partition/open.tcl $(PARTITION_FLOW) $(PARTITION_SDC)
 	$(PARTITION_STAGE) flow/partition/final.tcl
 

@@ -2,7 +2,7 @@ source flow/partition/settings.tcl
 source flow/partition/open.tcl
 source flow/partition/timing.tcl
 set ::clock_tree_built 1
-open_stage $build_dir/5_4_tune.odb func 0 {slow fast}
+open_stage $build_dir/5_5_patch.odb func 0 {slow fast}
 set out $build_dir/reports
 
 # FILL
