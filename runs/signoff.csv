@@ -5,19 +5,19 @@ lds_partition,bench_power_window_end_ns,2586
 lds_partition,bench_power_window_start_ns,2478.8
 lds_partition,bench_read_dwords_per_cycle,16
 lds_partition,bench_request_latency_cycles,9
-lds_partition,cell_area_um2,4198.78
+lds_partition,cell_area_um2,4190.25
 lds_partition,core_area_um2,14329.2
 lds_partition,die_area_um2,14883.3
 lds_partition,excepted_endpoints,54
 lds_partition,exceptions,10
-lds_partition,hold_slack_ns,0.004456
+lds_partition,hold_slack_ns,0.005214
 lds_partition,max_delays_ns,11
 lds_partition,period_ns,1
-lds_partition,power_mw,54.9527
-lds_partition,setup_slack_ns,0.005659
+lds_partition,power_mw,54.8261
+lds_partition,setup_slack_ns,0.001011
 lds_partition,synth_cells,31329
 lds_partition,timed_endpoints,19532
-lds_partition,wire_length_um,398311
+lds_partition,wire_length_um,397659
 lds_top,bench_atomics_per_cycle,16
 lds_top,bench_pop_latency_cycles,2
 lds_top,bench_power_window_end_ns,2585

@@ -10,13 +10,13 @@ The picture is the routed top without its supply nets (run record `runs/top_rout
 
 ## Targets and results
 
-Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-off figures come from the full runs recorded in `runs/signoff.csv`: the partition's from its signed-off database on the present machine (repair and later stages from the scripts at ff0ab2c, floorplan to first detailed route as at a2db5d5 and 338c8cc, which they equal; `runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair), the top's from the first pass (database and record at 4fb305d). The top's current figures come from a sign-off run, not recorded, on its first detailed route at the detailed router's measured layer capacities, which the stage ends after iteration 15 as the repair's source of parasitics, repaired by flavour swaps only (scripts at fafc216, `runs/top_closure.rst`, section Sign-off on the first route at the measured capacities); the repair with new cells and the second route that follow it are new and not yet measured to sign-off. The SRAM macros have typical-only views, so every timing, power and IR figure that involves them is an estimate.
+Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-off figures come from the full runs recorded in `runs/signoff.csv`: the partition's from its signed-off database on the present machine, built by `make partition-all` from the scripts at c3998f6 (`runs/partition_closure.rst`, section Rebuild on a new machine at b2dc331 and the patch stage after it), the top's from the first pass (database and record at 4fb305d). The top's current figures come from a sign-off run, not recorded, on its first detailed route at the detailed router's measured layer capacities, which the stage ends after iteration 15 as the repair's source of parasitics, repaired by flavour swaps only (scripts at fafc216, `runs/top_closure.rst`, section Sign-off on the first route at the measured capacities); the repair with new cells and the second route that follow it are new and not yet measured to sign-off. The SRAM macros have typical-only views, so every timing, power and IR figure that involves them is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 1.0 ns, setup slack >= 0 | **+5.66 ps** (the reset input core_rst_n into u_bank5.grant_q), +67.9 ps at TT, +97.3 ps at FF, the same in `bist`; output setup +50.3 ps (-0.556 ps on the previous run, scripts at 0c5a361) | partition sign-off, recorded, scripts at ff0ab2c, `partition_closure.rst` |
+| Core clock, partition | 1.0 ns, setup slack >= 0 | **+1.01 ps** (the reset input core_rst_n into u_return_xbar.ret_mask[0], behind the patch stage's repeater; -18.7 ps without it), the same in `bist` | partition sign-off, recorded, scripts at c3998f6, `partition_closure.rst` |
 | Core clock, top | 1.0 ns, setup slack >= 0 | -93.5 ps (5 endpoints, the port input req_op[62] into u_req_buffer.slot0_op[62]); `bist` -92.2 ps (19 endpoints) on the first route at the measured capacities with the flavour-swap repair; -40.0 ps on the route at full capacity (7f35227); -176.1 ps and `bist` -866.1 ps in the recorded run | top sign-off on the first route, `top_closure.rst`, scripts at fafc216; recorded run 4fb305d |
-| Hold | 8 ps uncertainty, slack >= 0 | partition +4.5 ps (FF), +9.8 (TT), +13.5 (SS) in every mode; top `func` -24.7 ps (FF, 83 endpoints), -12.5 (SS), `bist` -19.3 ps (FF) on the first route at the measured capacities (-15.3 FF and -57.7 shift and `bist` at 7f35227; -44.9 SS / -56.6 FF in the recorded run) | partition sign-off, scripts at ff0ab2c; top as above |
+| Hold | 8 ps uncertainty, slack >= 0 | partition +5.2 ps (FF), +10.9 (TT), +21.2 (SS) in every mode (scripts at c3998f6); top `func` -24.7 ps (FF, 83 endpoints), -12.5 (SS), `bist` -19.3 ps (FF) on the first route at the measured capacities (-15.3 FF and -57.7 shift and `bist` at 7f35227; -44.9 SS / -56.6 FF in the recorded run) | partition sign-off, scripts at c3998f6; top as above |
 | Read bandwidth | >= 16 dwords a cycle | 16.00 | bench `+test=workload`, both sign-off runs |
 | Request latency | <= 10 cycles | 9 on the current RTL (8 in the first pass) | bench `+test=workload`, `--only bench` at 3a3d183 |
 | Pop latency | <= 4 cycles | 2 | bench `+test=workload` |
@@ -32,11 +32,11 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Power | (estimate) | partition 54.95 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW on the route at full capacity with the four partitions at 55.45 mW each (7f35227; 369.6 mW in the first pass); the last run's 160.13 mW counts the partitions as 0 (its scratch checkout held no partition sign-off run to take their power from: top cells 58.3 mW, queue macros 89.0 mW) and is no figure of the design in the workload's peak window | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) |
 | Scan shift | every chain shifts | partition 10 chains PASS on the final netlist of record (zero delay); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at ff0ab2c); top at 7f35227 |
 | Bench, gate-level, mutants, coverage | all pass, 85% / 70% mutants, 90% coverage | PASS at both levels (gatesim 22 of 22 on final netlists, coverage 100%) | both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (28 checks; no pending row); top **FAIL** (19 checks pass on the first route at the measured capacities; crossings and clocks fail on pending rows that this run found met, and on clock slew; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at ff0ab2c), top at fafc216 (not recorded) and 4fb305d |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (29 checks; no pending row; rebuilt on the present machine); top **FAIL** (19 checks pass on the first route at the measured capacities; crossings and clocks fail on pending rows that this run found met, and on clock slew; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at c3998f6), top at fafc216 (not recorded) and 4fb305d |
 
 ## Status
 
-Malchin-LDS is **not signed off**: the partition is, the top is not. The partition built from the committed scripts on the present machine (repair and later stages from the scripts at ff0ab2c, sign-off recorded) gives **SIGNOFF PASS** with 28 checks passed and no pending row: setup +5.66 ps at SS (+67.9 TT, +97.3 FF) in `func` and `bist`, hold +4.5 ps at FF, 0 slew pins, port skew 36.1 ps, 0 router markers, LVS and DRC pass, IR 0.519% against 0.6%, 54.95 mW. The repair on the routed database now also gives registers that its data-path repair leaves short of the margin a capture-clock buffer where their launch paths and hold allow it, and nets left over the slew limit a repeater (`runs/partition_closure.rst`, section Capture buffers and slew repeaters in the routed repair). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 19 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS without the partitions' currents (the scratch checkout it ran in held no partition sign-off run), 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is, the top is not. The machine was replaced, and `make partition-all` rebuilt the partition in 1 h 44 min (eight threads). The rebuild did not repeat the earlier signed-off route: its sign-off missed setup by 18.7 ps on the reset input's path into u_return_xbar.ret_mask[0], whose last net ran 134 um. A new stage after the flavour swaps (`flow/partition/patch.tcl`) puts a repeater halfway along such a net and routes only the changed nets. With it the partition gives **SIGNOFF PASS** with 29 checks passed and no pending row (scripts at c3998f6, recorded): setup +1.01 ps at SS in `func` and `bist`, hold +5.2 ps at FF, 0 router markers, LVS and DRC pass, 54.83 mW (`runs/partition_closure.rst`, section Rebuild on a new machine at b2dc331, layout picture `runs/lds_partition_patch_layout.png`). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 19 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS without the partitions' currents (the scratch checkout it ran in held no partition sign-off run), 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
