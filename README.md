@@ -23,14 +23,14 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Partition size | 26,000 cells estimated, 52,000 ceiling | 31,329 cells synthesized (the sign-off's count; the synthesis report gives 31,337) | partition sign-off (size PASS), 53a8830 |
 | Top size | 18,000 cells estimated, 36,000 ceiling | 27,541 cells synthesized (37,351 after placement, tree and hold repair) in the recorded run; 28,776 synthesized on the current RTL (DR-29) | top sign-off (size PASS) at 4fb305d; synthesis at 16ccafc |
 | Atomic units | 4 to 8 | 4 (peak 16 atomics a cycle when each pair's atomics alternate between its banks; bench 16.00) | `atomic_units.rst`, bench `+test=workload` |
-| SLVT share | <= 25% of cells | partition 8.9% (final database of record), top 2.9% (final database of the unfinished route) | `scripts/slvt_share.tcl`; partition from the scripts at ff0ab2c, top at 7f35227 |
-| Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 49.5% utilization at the end (cells 4,198.8 um2) | partition sign-off and floorplan check, scripts at ff0ab2c |
+| SLVT share | <= 25% of cells | partition 8.8% (final database of record), top 2.9% (final database of the unfinished route) | `scripts/slvt_share.tcl`; partition from the scripts at c3998f6, top at 7f35227 |
+| Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 49.4% utilization at the end (cells 4,190.2 um2) | partition sign-off and floorplan check, scripts at c3998f6 |
 | Top outline, channels | channels <= 12 um | die 355.428 x 259.2 um (92,127 um2), channel 10.908 um, spine 86.4 um | floorplan check, final database |
-| Pin sides, chains, macros | as planned | Partition **PASS** on the final database of record (utilization 49.5%, 10 chains, pins, macros). Top **FAIL**: its 20 core chains hold 420 or 421 flops against the plan's 400 (8,417 core flops on the 20 chains that the port list fixes), and chain 20 ends on a synchroniser's first stage (found once the check followed a first stage's D pin through the logic ahead of it; the stitching now keeps such a flop off a chain's end, not yet measured on a new final top) | `scripts/check_floorplan.tcl`; partition from the scripts at ff0ab2c, top at 7f35227 |
-| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC pass (the repair's second route on the first route's guides, converged in 26 iterations); top 30,698 after two passes (recorded run); at the detailed router's measured capacities the top's first route leaves 149 markers after iteration 15, none in the spine (all on the port nets over the south partitions), and 1 LVS short, against 3,451 markers and 292 shorts in the spine's centre at full capacity (7f35227); sign-off also finds 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6 | partition sign-off, scripts at ff0ab2c, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at fafc216 and 7f35227) |
-| Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.519% (VSS; VDD 0.456%); top VSS 2.175% with VDD within 1.8% at 7f35227; the last run's VDD 2.051% and VSS 1.885% leave the partitions' currents out (see Power) and understate the drop ( 4.69% and 5.18% in the first pass); sum at the partitions at most 0.863% (VSS, partition 2; PASS) on the unfinished route, 2.41% to 3.48% in the first pass | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) and at 4fb305d; `scripts/ir_sum.py` (its sum read the earlier machine's partition) |
-| Power | (estimate) | partition 54.95 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW on the route at full capacity with the four partitions at 55.45 mW each (7f35227; 369.6 mW in the first pass); the last run's 160.13 mW counts the partitions as 0 (its scratch checkout held no partition sign-off run to take their power from: top cells 58.3 mW, queue macros 89.0 mW) and is no figure of the design in the workload's peak window | partition sign-off, scripts at ff0ab2c; top on the unfinished route (scripts at 7f35227) |
-| Scan shift | every chain shifts | partition 10 chains PASS on the final netlist of record (zero delay); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at ff0ab2c); top at 7f35227 |
+| Pin sides, chains, macros | as planned | Partition **PASS** on the final database of record (utilization 49.4%, 10 chains, pins, macros). Top **FAIL**: its 20 core chains hold 420 or 421 flops against the plan's 400 (8,417 core flops on the 20 chains that the port list fixes), and chain 20 ends on a synchroniser's first stage (found once the check followed a first stage's D pin through the logic ahead of it; the stitching now keeps such a flop off a chain's end, not yet measured on a new final top) | `scripts/check_floorplan.tcl`; partition from the scripts at c3998f6, top at 7f35227 |
+| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC pass (the repair's second route converged in 15 iterations, the patch stage's route in 2); top 30,698 after two passes (recorded run); at the detailed router's measured capacities the top's first route leaves 149 markers after iteration 15, none in the spine (all on the port nets over the south partitions), and 1 LVS short, against 3,451 markers and 292 shorts in the spine's centre at full capacity (7f35227); sign-off also finds 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6 | partition sign-off, scripts at c3998f6, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at fafc216 and 7f35227) |
+| Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.519% (the worse rail); top VSS 2.175% with VDD within 1.8% at 7f35227; the last run's VDD 2.051% and VSS 1.885% leave the partitions' currents out (see Power) and understate the drop ( 4.69% and 5.18% in the first pass); sum at the partitions at most 0.863% (VSS, partition 2; PASS) on the unfinished route, 2.41% to 3.48% in the first pass | partition sign-off, scripts at c3998f6; top on the unfinished route (scripts at 7f35227) and at 4fb305d; `scripts/ir_sum.py` (its sum read the earlier machine's partition) |
+| Power | (estimate) | partition 54.83 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW on the route at full capacity with the four partitions at 55.45 mW each (7f35227; 369.6 mW in the first pass); the last run's 160.13 mW counts the partitions as 0 (its scratch checkout held no partition sign-off run to take their power from: top cells 58.3 mW, queue macros 89.0 mW) and is no figure of the design in the workload's peak window | partition sign-off, scripts at c3998f6; top on the unfinished route (scripts at 7f35227) |
+| Scan shift | every chain shifts | partition 10 chains PASS on the final netlist of record (zero delay, scripts at c3998f6); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at c3998f6); top at 7f35227 |
 | Bench, gate-level, mutants, coverage | all pass, 85% / 70% mutants, 90% coverage | PASS at both levels (gatesim 22 of 22 on final netlists, coverage 100%) | both sign-off runs |
 | Sign-off | SIGNOFF PASS at both levels | partition **PASS** (29 checks; no pending row; rebuilt on the present machine); top **FAIL** (19 checks pass on the first route at the measured capacities; crossings and clocks fail on pending rows that this run found met, and on clock slew; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at c3998f6), top at fafc216 (not recorded) and 4fb305d |
 
@@ -82,7 +82,7 @@ Open (each miss of the recorded runs has a row in `signoff/pending`):
 - Flat timing across both netlists (`make flat-timing`, each partition copy with its own SPEF) on the unfinished route: `func` setup -37.1 ps at SS (TNS -184.2 ps), hold -9.6 ps SS and -15.3 ps FF; `bist` setup -52.9 ps; shift and `bist` hold -57.7 ps at FF. FAIL, but it now agrees with the top's own figures (-40.0 ps), where the first pass read -396.2 ps against -176.1 on an unbuffered broadcast whose slew lay outside the partition's tables.
 - `make signoff` has not run from a clean checkout, and release 1.0 is not made. The partition alone took about 3 h 40 min to its GDS on the present machine (global route 36 min, detailed route 75 min, repair with its second route 92 min, tune 3 min, final 3 min, with shared cores), and the top's detailed route and repair are not yet measured, so the run does not yet fit the five hours aimed at.
 
-Own checks (not sign-off items, so not in `signoff/pending`). On the partition of record (scripts at ff0ab2c): the scan shift simulation passes through all 10 chains of its final netlist (`make scan-check-partition`, zero delay), the Liberty check passes on its three views, each written in a session of its own (40 arcs a corner; run by hand with the partition's half of `make liberty-check`, since the other half needs a final top), the floorplan check passes on its final database (utilization 49.5%), and the SLVT share is 8.9%. The same checks passed on the earlier machine's signed-off partition (2eeb1f2). From the first pass's final databases:
+Own checks (not sign-off items, so not in `signoff/pending`). On the partition of record (scripts at c3998f6, rebuilt on the present machine): the scan shift simulation passes through all 10 chains of its final netlist (`make scan-check-partition`, zero delay), the Liberty check passes on its three views, each written in a session of its own (40 arcs a corner; run by hand with the partition's half of `make liberty-check`, since the other half needs a final top), the floorplan check passes on its final database (utilization 49.4%), and the SLVT share is 8.8%. The same checks passed on the earlier machines' signed-off partitions (ff0ab2c, 2eeb1f2). From the first pass's final databases:
 - Flat timing fails as above. The IR sum at the partitions' pins (`make ir-sum`) passes on the unfinished route: at most 0.863% (top 0.344% plus the partition's 0.519%, VSS) against 2.4%; it failed at 2.41% to 3.48% in the first pass.
 - The scan shift simulation passes through all 61 top chains of the unfinished route's final netlist (`make scan-check-top`, zero delay).
 - The scan shift simulation passes through all 10 partition chains and all 61 top chains, and the SLVT share passes at both levels. The floorplan and scan targets fail at both levels on the final databases (partition utilization 50.2% against 48 +- 2%; the top's chains of 420 and 421 flops against 400, and chain 20's end on a synchroniser's first stage), and pass on the placed partition of every landing with its supply check.
