@@ -27,7 +27,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Partition outline | near 2:1 at 48% | die 172.26 x 86.40 um (14,883 um2), core 170.10 x 84.24 um, 49.4% utilization at the end (cells 4,190.2 um2) | partition sign-off and floorplan check, scripts at c3998f6 |
 | Top outline, channels | channels <= 12 um | die 355.428 x 259.2 um (92,127 um2), channel 10.908 um, spine 86.4 um | floorplan check, final database |
 | Pin sides, chains, macros | as planned | Partition **PASS** on the final database of record (utilization 49.4%, 10 chains, pins, macros). Top **FAIL**: its 20 core chains hold 420 or 421 flops against the plan's 400 (8,417 core flops on the 20 chains that the port list fixes), and chain 20 ends on a synchroniser's first stage (found once the check followed a first stage's D pin through the logic ahead of it; the stitching now keeps such a flop off a chain's end, not yet measured on a new final top) | `scripts/check_floorplan.tcl`; partition from the scripts at c3998f6, top at 7f35227 |
-| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC pass (the repair's second route converged in 15 iterations, the patch stage's route in 2); top 30,698 after two passes (recorded run); at the detailed router's measured capacities the top's first route leaves 149 markers after iteration 15, none in the spine (all on the port nets over the south partitions), and 1 LVS short, against 3,451 markers and 292 shorts in the spine's centre at full capacity (7f35227); sign-off also finds 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6 | partition sign-off, scripts at c3998f6, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at fafc216 and 7f35227) |
+| Routing | no violation | partition 0 markers, 0 shorts, LVS and DRC pass (the repair's second route converged in 15 iterations, the patch stage's route in 2); top 30,698 after two passes (recorded run); at the detailed router's measured capacities the top's first route leaves 149 markers after iteration 15, none in the spine (all on the port nets over the south partitions), and 1 LVS short, against 3,451 markers and 292 shorts in the spine's centre at full capacity (7f35227); sign-off also finds 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6; on the present machine's build the first route leaves 9 markers after iteration 15 and no short (scripts at c3998f6) | partition sign-off, scripts at c3998f6, `partition_closure.rst`; `top_route.rst`; `top_closure.rst` (scripts at fafc216 and 7f35227) |
 | Static IR drop | partition 0.6%, top 1.8%, sum 2.4% at workload power | partition 0.519% (the worse rail); top VSS 2.175% with VDD within 1.8% at 7f35227; the last run's VDD 2.051% and VSS 1.885% leave the partitions' currents out (see Power) and understate the drop ( 4.69% and 5.18% in the first pass); sum at the partitions at most 0.863% (VSS, partition 2; PASS) on the unfinished route, 2.41% to 3.48% in the first pass | partition sign-off, scripts at c3998f6; top on the unfinished route (scripts at 7f35227) and at 4fb305d; `scripts/ir_sum.py` (its sum read the earlier machine's partition) |
 | Power | (estimate) | partition 54.83 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW on the route at full capacity with the four partitions at 55.45 mW each (7f35227; 369.6 mW in the first pass); the last run's 160.13 mW counts the partitions as 0 (its scratch checkout held no partition sign-off run to take their power from: top cells 58.3 mW, queue macros 89.0 mW) and is no figure of the design in the workload's peak window | partition sign-off, scripts at c3998f6; top on the unfinished route (scripts at 7f35227) |
 | Scan shift | every chain shifts | partition 10 chains PASS on the final netlist of record (zero delay, scripts at c3998f6); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at c3998f6); top at 7f35227 |
@@ -36,7 +36,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 
 ## Status
 
-Malchin-LDS is **not signed off**: the partition is, the top is not. The machine was replaced, and `make partition-all` rebuilt the partition in 1 h 44 min (eight threads). The rebuild did not repeat the earlier signed-off route: its sign-off missed setup by 18.7 ps on the reset input's path into u_return_xbar.ret_mask[0], whose last net ran 134 um. A new stage after the flavour swaps (`flow/partition/patch.tcl`) puts a repeater halfway along such a net and routes only the changed nets. With it the partition gives **SIGNOFF PASS** with 29 checks passed and no pending row (scripts at c3998f6, recorded): setup +1.01 ps at SS in `func` and `bist`, hold +5.2 ps at FF, 0 router markers, LVS and DRC pass, 54.83 mW (`runs/partition_closure.rst`, section Rebuild on a new machine at b2dc331, layout picture `runs/lds_partition_patch_layout.png`). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 19 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS without the partitions' currents (the scratch checkout it ran in held no partition sign-off run), 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is, the top is not. The machine was replaced, and `make partition-all` rebuilt the partition in 1 h 44 min (eight threads). The rebuild did not repeat the earlier signed-off route: its sign-off missed setup by 18.7 ps on the reset input's path into u_return_xbar.ret_mask[0], whose last net ran 134 um. A new stage after the flavour swaps (`flow/partition/patch.tcl`) puts a repeater halfway along such a net and routes only the changed nets. With it the partition gives **SIGNOFF PASS** with 29 checks passed and no pending row (scripts at c3998f6, recorded): setup +1.01 ps at SS in `func` and `bist`, hold +5.2 ps at FF, 0 router markers, LVS and DRC pass, 54.83 mW (`runs/partition_closure.rst`, section Rebuild on a new machine at b2dc331, layout picture `runs/lds_partition_patch_layout.png`). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 19 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS without the partitions' currents (the scratch checkout it ran in held no partition sign-off run), 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Rebuilt on the present machine against the re-signed partition (scripts at c3998f6), with the south pins at the straps' wide-metal spacing and no grid M6 over the partitions, the top's first detailed route falls to 9 markers after iteration 15 (against 149), none of them shorts; setup after the global route's repair is -8.3 ps. The repair stage, its second route and the top's sign-off have not yet run on this build. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
