@@ -6,7 +6,7 @@ It is built in ASAP7 at 1.0 GHz as four identical hardened partitions (`lds_part
 
 ![Routed top level: four partitions, the spine with its row of 16 queue macros](runs/lds_top_layout.png)
 
-The picture is the routed top without its supply nets (run record `runs/top_route.rst`): partitions 1 and 3 north of the spine at R0, 0 and 2 south of it mirrored, the spine with the row of 16 upright queue macros and a gap at the centre cut, and the request and operand wires on M7 crossing partitions 0 and 2 from the south pins.
+The picture is the routed top without its supply nets, after the repair stage's second route on the present machine (scripts at c3998f6; run record `runs/top_closure.rst`, section Repair stage, second route and swaps on this build): partitions 1 and 3 north of the spine at R0, 0 and 2 south of it mirrored, the spine with the row of 16 upright queue macros and a gap at the centre cut, and the request and operand wires on M7 crossing partitions 0 and 2 from the south pins.
 
 ## Targets and results
 
