@@ -36,7 +36,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 
 ## Status
 
-Malchin-LDS is **not signed off**: the partition is, the top is not. The machine was replaced, and `make partition-all` rebuilt the partition in 1 h 44 min (eight threads). The rebuild did not repeat the earlier signed-off route: its sign-off missed setup by 18.7 ps on the reset input's path into u_return_xbar.ret_mask[0], whose last net ran 134 um. A new stage after the flavour swaps (`flow/partition/patch.tcl`) puts a repeater halfway along such a net and routes only the changed nets. With it the partition gives **SIGNOFF PASS** with 29 checks passed and no pending row (scripts at c3998f6, recorded): setup +1.01 ps at SS in `func` and `bist`, hold +5.2 ps at FF, 0 router markers, LVS and DRC pass, 54.83 mW (`runs/partition_closure.rst`, section Rebuild on a new machine at b2dc331, layout picture `runs/lds_partition_patch_layout.png`). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 19 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS without the partitions' currents (the scratch checkout it ran in held no partition sign-off run), 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Rebuilt on the present machine against the re-signed partition (scripts at c3998f6), with the south pins at the straps' wide-metal spacing and no grid M6 over the partitions, the top's first detailed route falls to 9 markers after iteration 15 (against 149), none of them shorts; setup after the global route's repair is -8.3 ps. The repair stage, its second route and the top's sign-off have not yet run on this build. Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
+Malchin-LDS is **not signed off**: the partition is, the top is not. The machine was replaced, and `make partition-all` rebuilt the partition in 1 h 44 min (eight threads). The rebuild did not repeat the earlier signed-off route: its sign-off missed setup by 18.7 ps on the reset input's path into u_return_xbar.ret_mask[0], whose last net ran 134 um. A new stage after the flavour swaps (`flow/partition/patch.tcl`) puts a repeater halfway along such a net and routes only the changed nets. With it the partition gives **SIGNOFF PASS** with 29 checks passed and no pending row (scripts at c3998f6, recorded): setup +1.01 ps at SS in `func` and `bist`, hold +5.2 ps at FF, 0 router markers, LVS and DRC pass, 54.83 mW (`runs/partition_closure.rst`, section Rebuild on a new machine at b2dc331, layout picture `runs/lds_partition_patch_layout.png`). The top's recorded figures are still the first pass's (SIGNOFF FAIL at 4fb305d). The current top, built by `make` against the signed-off partition's views, now routes globally at the layer capacities that the detailed router was measured to fill (the partition's figures): its first detailed route falls to 149 markers after iteration 15, none of them in the spine's centre, where 3,451 stood at full capacity. Taken through the flavour-swap repair and sign-off without recording (scripts at fafc216): SIGNOFF FAIL with 19 checks passed, setup -93.5 ps (`func`) and -92.2 ps (`bist`) on one port input path, hold -24.7 ps (FF), 717 slew pins, clock slew 85 ps on 16 pins at TT, IR 2.051% VDD and 1.885% VSS without the partitions' currents (the scratch checkout it ran in held no partition sign-off run), 1 LVS short, and 34 shorts between the grid's lowest M6 strap pair and the partitions' own M6. Rebuilt on the present machine against the re-signed partition (scripts at c3998f6), with the south pins at the straps' wide-metal spacing and no grid M6 over the partitions, the top's first detailed route falls to 9 markers after iteration 15 (against 149), none of them shorts; setup after the global route's repair is -8.3 ps. Taken through the repair stage (second route 2 markers), the swaps and sign-off (not recorded): SIGNOFF FAIL with 20 checks passed; LVS, DRC and levels pass and no short is left; setup -148.1 ps (`func`, the pop port into a queue macro's read enable through delay cells that the hold repair put after the read mux) and -51.2 ps (`bist`), hold -8.5 ps (FF), 92 slew pins, port skew 74.3 ps, IR 2.047% VDD and 1.996% VSS, and a crossings miss that the `bist` read-leg exclusion causes (`runs/top_closure.rst`, section Sign-off of this build; `signoff/pending`). Records: `runs/partition_closure.rst` and `runs/top_closure.rst`.
 
 Closed:
 - The specification, the review table, the protocol models and the reference model.
