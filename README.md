@@ -32,7 +32,7 @@ Figures are at the slow corner (SS, 0.63 V, 100 C) in `func` unless noted. Sign-
 | Power | (estimate) | partition 54.83 mW (bank macros from their typical-only views, 30.0 mW), top 380.9 mW on the route at full capacity with the four partitions at 55.45 mW each (7f35227; 369.6 mW in the first pass); the last run's 160.13 mW counts the partitions as 0 (its scratch checkout held no partition sign-off run to take their power from: top cells 58.3 mW, queue macros 89.0 mW) and is no figure of the design in the workload's peak window | partition sign-off, scripts at c3998f6; top on the unfinished route (scripts at 7f35227) |
 | Scan shift | every chain shifts | partition 10 chains PASS on the final netlist of record (zero delay, scripts at c3998f6); top 61 chains PASS on the unfinished route's final netlist | `tests/scan`, `make scan-check-partition` on the partition of record (scripts at c3998f6); top at 7f35227 |
 | Bench, gate-level, mutants, coverage | all pass, 85% / 70% mutants, 90% coverage | PASS at both levels (gatesim 22 of 22 on final netlists, coverage 100%) | both sign-off runs |
-| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (29 checks; no pending row; rebuilt on the present machine); top **FAIL** (19 checks pass on the first route at the measured capacities; crossings and clocks fail on pending rows that this run found met, and on clock slew; first pass recorded at 4fb305d); the top's misses listed in `signoff/pending` | partition recorded (scripts at c3998f6), top at fafc216 (not recorded) and 4fb305d |
+| Sign-off | SIGNOFF PASS at both levels | partition **PASS** (29 checks; no pending row; rebuilt on the present machine); top **FAIL** (20 checks pass on this machine's build, LVS, DRC and levels among them; its misses are listed in `signoff/pending`; first pass recorded at 4fb305d) | partition recorded (scripts at c3998f6), top at c3998f6 (not recorded) and 4fb305d |
 
 ## Status
 
